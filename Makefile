@@ -14,7 +14,7 @@ SHELL       := /bin/bash
 BUILD      := build
 LEVELS     := aligner slice courser
 PARTITIONS := aligner slice
-STAGES     := floorplan place cts route final
+STAGES     := floorplan place cts route eco final
 
 # The layout scripts find the build tree and the thread count here, so a
 # trial can run in a scratch tree with make BUILD=build/NAME.
@@ -130,13 +130,15 @@ database_floorplan := 1_floorplan.odb
 database_place     := 2_place.odb
 database_cts       := 3_cts.odb
 database_route     := 5_route.odb
+database_eco       := 5_eco.odb
 database_final     := 6_final.odb
 
 input_floorplan := synth/synth.v
 input_place     := $(database_floorplan)
 input_cts       := $(database_place)
 input_route     := $(database_cts)
-input_final     := $(database_route)
+input_eco       := $(database_route)
+input_final     := $(database_eco)
 
 # Every stage of the top reads the partitions' abstracts, LEF and timing views.
 abstracts = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef)
@@ -275,7 +277,7 @@ $(BUILD)/%/equiv/$(1).pass: $(BUILD)/%/equiv/$(1).v $(BUILD)/%/synth/synth.v
 $$(addprefix equiv-$(1)-,$$(LEVELS)): equiv-$(1)-%: $(BUILD)/%/equiv/$(1).pass
 endef
 
-$(foreach stage,place cts route final,$(eval $(call layout_equiv,$(stage))))
+$(foreach stage,place cts route eco final,$(eval $(call layout_equiv,$(stage))))
 
 # ------------------------------------------------------------------------------
 # Bench, sign-off and CI
@@ -333,13 +335,13 @@ ci-checks:
 	done; \
 	exit $$failed
 
-ci-flow: $(foreach level,$(LEVELS),route-$(level) equiv-route-$(level))
+ci-flow: $(foreach level,$(LEVELS),eco-$(level) equiv-eco-$(level))
 	@failed=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/2_place.def \
 	    --out $(BUILD)/signoff/early_$$level || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory SIM_CHECK_STAGE=route check-scan check-reset || failed=1; \
+	$(MAKE) --no-print-directory SIM_CHECK_STAGE=eco check-scan check-reset || failed=1; \
 	exit $$failed
 
 # The documents' small pictures: the routed top and each placed partition,
@@ -349,9 +351,9 @@ picture_command = QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(2) PICTURE_FILE=doc/
   openroad -no_init -exit $(FLOW)/picture.tcl > $(BUILD)/$(1)/logs/picture_small.log 2>&1
 
 .PHONY: picture
-picture: $(BUILD)/courser/5_route.def $(BUILD)/slice/2_place.def $(BUILD)/aligner/2_place.def
+picture: $(BUILD)/courser/5_eco.def $(BUILD)/slice/2_place.def $(BUILD)/aligner/2_place.def
 	@mkdir -p doc/images
-	$(call picture_command,courser,5_route,0.8)
+	$(call picture_command,courser,5_eco,0.8)
 	$(call picture_command,slice,2_place,0.2)
 	$(call picture_command,aligner,2_place,0.2)
 
@@ -365,3 +367,4 @@ clean:
 include checks/checks.mk
 include checks/gates.mk
 include checks/sim.mk
+include checks/targets.mk

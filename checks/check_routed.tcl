@@ -81,7 +81,7 @@ proc pending {check} {
 set sdc_output ""
 if {[catch {
   source $flow_dir/load.tcl
-  set routed_db $build_dir/5_route.odb
+  set routed_db $build_dir/5_eco.odb
   if {![file exists $routed_db]} {
     error "no routed database $routed_db"
   }
@@ -327,29 +327,10 @@ check routed_nets {
   list $value
 }
 
-# The route stage's own inner_edges finds the die's inner edges. It is read
-# out of that script, which cannot be sourced whole because it routes.
-proc read_proc {file name} {
-  set text [exec cat $file]
-  set start [string first "\nproc $name " $text]
-  if {$start < 0} {
-    error "no proc $name in $file"
-  }
-  set body ""
-  foreach line [split [string range $text [expr {$start + 1}] end] "\n"] {
-    append body $line "\n"
-    if {[info complete $body]} {
-      break
-    }
-  }
-  uplevel #0 $body
-}
-
 # Markers on pins of the die's inner edges are counted apart, as in the route
-# stage, because sign-off's own check of the layout does not raise them.
+# and ECO stages, because sign-off's own check of the layout does not raise them.
 check router_markers {
-  read_proc $flow_dir/route.tcl inner_edges
-  set drc_report [stage_report 5_route_drc]
+  set drc_report [stage_report 5_eco_drc]
   if {![file exists $drc_report]} {
     error "no router report $drc_report"
   }

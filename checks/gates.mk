@@ -16,7 +16,7 @@ routed_check_log = $(ROUTED_CHECK_DIR)/routed_$(1).log
 .PHONY: check-routed $(addprefix check-routed-,$(LEVELS))
 check-routed: $(addprefix check-routed-,$(LEVELS))
 
-$(addprefix check-routed-,$(LEVELS)): check-routed-%: $(BUILD)/%/5_route.odb
+$(addprefix check-routed-,$(LEVELS)): check-routed-%: $(BUILD)/%/5_eco.odb
 	@mkdir -p $(ROUTED_CHECK_DIR)
 	@echo "routed check of $*"
 	@if FLOW=$(FLOW) ROUTED_CHECK_DIR=$(ROUTED_CHECK_DIR) $(call pnr_run,$*,$(GATES_DIR)/check_routed.tcl,$(call routed_check_log,$*)) > /dev/null; \

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-load_stage 5_route
+load_stage 5_eco
 
 # ------------------------------------------------------------------------------
 # Fill and database

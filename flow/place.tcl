@@ -22,6 +22,14 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains scan_in scan_out $scan_no_end
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, so that the level's timing
+# views see one known cell behind each pin.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
 

@@ -238,6 +238,14 @@ proc stitch_scan_chains {count scan_in scan_out no_end} {
     error "[dict size $domains] clock domains for $count chains"
   }
 
+  # Domains take the scan ports in the order of their clock ports' names, so
+  # that the constraints can name each chain's clock.
+  set sorted [dict create]
+  foreach root [lsort [dict keys $domains]] {
+    dict set sorted $root [dict get $domains $root]
+  }
+  set domains $sorted
+
   # Chains per domain by flop count, at least one each
   set total [llength $flops]
   set shares [dict create]

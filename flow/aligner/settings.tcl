@@ -82,3 +82,8 @@ set routing_adjustment  0.25
 # the bad against the global routes' estimate, so the repair on global routes
 # keeps more in hand than the one after the clock tree.
 set route_hold_margin   15
+
+# The repair on the extracted routes
+set eco_hold_margin     2
+set eco_rounds          2
+set eco_setup_margin    3

@@ -100,3 +100,8 @@ set routing_adjustment  0.25
 # The repair on global routes keeps more in hand than the one after the clock
 # tree, for the change that extraction after the detailed route brings.
 set route_hold_margin   10
+
+# The repair on the extracted routes
+set eco_hold_margin     2
+set eco_rounds          2
+set eco_setup_margin    3

@@ -84,10 +84,11 @@ set hold_buffer_percent 40
 
 set routing_adjustment  0.25
 
-# The repair on global routes keeps 15 ps in hand. At 5 ps the chain inputs
-# ended 2 ps short of hold after extraction.
-set route_hold_margin   15
-
-# The shim_rx_ready paths need hold buffers that their setup budget, 420 ps of
-# port delay, cannot carry, so the last hold repair may take setup slack.
-set hold_over_setup     1
+# The repair on global routes keeps 5 ps in hand, and the repair on the
+# extracted routes makes up what the estimate missed. The shim inputs leave
+# about 30 ps at SS between their setup budget and the hold buffers they need
+# at FF, which a larger margin on global routes used up.
+set route_hold_margin   5
+set eco_hold_margin     2
+set eco_rounds          2
+set eco_setup_margin    3
