@@ -368,3 +368,4 @@ include checks/checks.mk
 include checks/gates.mk
 include checks/sim.mk
 include checks/targets.mk
+include checks/timing.mk
