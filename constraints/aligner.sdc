@@ -33,7 +33,7 @@ set_input_delay  {*}$core -min $hop_input_min  $decoder_inputs
 set_input_delay  {*}$core -max 440             $encoder_inputs
 set_input_delay  {*}$core -min $hop_input_min  $encoder_inputs
 set_output_delay {*}$core -max 440             $encoder_outputs
-set_output_delay {*}$core -min $hop_output_min $encoder_outputs
+set_output_delay {*}$core -min $port_output_min $encoder_outputs
 
 # ==============================================================================
 # Spine, register ring and reset

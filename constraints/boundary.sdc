@@ -25,3 +25,11 @@ set hop_output_max 434.2
 # for the abstracts. Every partition input therefore gets 40 ps of hold buffers.
 set hop_input_min  -40.0
 set hop_output_min   0.0
+
+# A partition output that leaves the top through a port of its own (the shim
+# streams and the encoder bus) meets no flip-flop of the top. The top holds
+# it to its port's budget against its own mean arrival, which the partitions'
+# flip-flops reach up to 30 ps early at FF, and the top has no rows above the
+# slices for hold buffers. Such outputs therefore carry the hop's 40 ps of
+# hold inside the partition.
+set port_output_min -40.0

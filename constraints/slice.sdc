@@ -34,7 +34,7 @@ set shim_outputs [get_ports {shim_rx_valid shim_rx_data* shim_rx_am shim_tx_read
 set_input_delay  {*}$core -max 420             $shim_inputs
 set_input_delay  {*}$core -min $hop_input_min  $shim_inputs
 set_output_delay {*}$core -max 420             $shim_outputs
-set_output_delay {*}$core -min $hop_output_min $shim_outputs
+set_output_delay {*}$core -min $port_output_min $shim_outputs
 
 # ==============================================================================
 # Chain, register ring and reset
