@@ -24,10 +24,23 @@ source [file join [file dirname [info script]] common.sdc]
 # Tester budget, 25 % of the period
 set tester_share [expr {0.25 * 10000}]
 
+# The top's own chains take scan ports 0 to 3 in the order of their clocks'
+# names, so the fab_clk flops form chain 3 and every other chain is on
+# core_clk.
+set fabric_chain 3
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set index 0} {$index < 68} {incr index} {
+  if {$index != $fabric_chain} {
+    lappend core_scan_inputs  "scan_in\[$index\]"
+    lappend core_scan_outputs "scan_out\[$index\]"
+  }
+}
+
 # core_clk ports
 set core         [at_mean_arrival core_clk]
-set core_inputs  [get_ports {dec_* enc_ready shim_rx*_ready shim_tx*_valid shim_tx*_data* shim_tx*_am scan_en test_mode scan_in*}]
-set core_outputs [get_ports {enc_valid enc_data* enc_am* shim_rx*_valid shim_rx*_data* shim_rx*_am shim_tx*_ready scan_out*}]
+set core_inputs  [get_ports [concat {dec_* enc_ready shim_rx*_ready shim_tx*_valid shim_tx*_data* shim_tx*_am scan_en test_mode} $core_scan_inputs]]
+set core_outputs [get_ports [concat {enc_valid enc_data* enc_am* shim_rx*_valid shim_rx*_data* shim_rx*_am shim_tx*_ready} $core_scan_outputs]]
 set_input_delay  {*}$core -max $tester_share $core_inputs
 set_input_delay  {*}$core -min 0             $core_inputs
 set_output_delay {*}$core -max $tester_share $core_outputs
@@ -35,8 +48,8 @@ set_output_delay {*}$core -min 0             $core_outputs
 
 # fab_clk ports
 set fabric      [at_mean_arrival fab_clk]
-set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready fab_rst_n}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set ahb_inputs  [get_ports [list ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hmastlock ahb_hwdata* ahb_hready fab_rst_n "scan_in\[$fabric_chain\]"]]
+set ahb_outputs [get_ports [list ahb_hreadyout ahb_hresp ahb_hrdata* "scan_out\[$fabric_chain\]"]]
 set_input_delay  {*}$fabric -max $tester_share $ahb_inputs
 set_input_delay  {*}$fabric -min 0             $ahb_inputs
 set_output_delay {*}$fabric -max $tester_share $ahb_outputs
