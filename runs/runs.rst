@@ -73,3 +73,30 @@ standard cell area without fill, decap and taps.
      - 0
      - 0 (1,136 on notch edges)
      - 1,118
+   * - 03
+     - slice
+     - final
+     - +0.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 3,449
+   * - 03
+     - aligner
+     - final
+     - +3.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 6,959
+   * - 03
+     - courser
+     - final
+     - +4.0
+     - 0
+     - +6.4
+     - 0
+     - 0 (1,136 on notch edges)
+     - 1,012

@@ -64,6 +64,22 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Bit 1 of each block's sync header in the transmit bundle
+[[allow]]
+what   = "unread_input"
+names  = ["spine_tx_in[1]", "spine_tx_in[67]", "spine_tx_in[135]", "spine_tx_in[201]",
+          "spine_tx_in[269]", "spine_tx_in[335]", "spine_tx_in[403]", "spine_tx_in[469]"]
+reason = "The slices write every transmit block with a valid sync header (01 or 10), so its first bit alone tells data from control, and the 256b/257b transcoder reads only that bit."
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is declared with the scan ports for the tester. The clock gates take their test enable from scan_en, and no level has a clock mux or an asynchronous reset outside the core reset synchronizer for it to control, so in this revision it drives nothing."
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -68,6 +68,20 @@ stage  = "layout"
 reason = "The flow swaps the flip-flops for scan flip-flops and stitches the chains after placement, and until then the RTL ties scan_out low."
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "The slave answers single 32-bit transfers. A burst's beats reach it as separate NONSEQ or SEQ transfers, which need only HTRANS[1], and protection and lock change nothing in a register file (interface specification, section 4.4)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is declared with the scan ports for the tester. The clock gates take their test enable from scan_en, and no level has a clock mux or an asynchronous reset outside the core reset synchronizer for it to control, so in this revision it drives nothing."
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 

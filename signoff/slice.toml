@@ -70,6 +70,15 @@ name  = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.sv"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is declared with the scan ports for the tester. The clock gates take their test enable from scan_en, and no level has a clock mux or an asynchronous reset outside the core reset synchronizer for it to control, so in this revision it drives nothing."
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
