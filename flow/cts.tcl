@@ -99,11 +99,34 @@ foreach sram $srams {
 }
 
 # ------------------------------------------------------------------------------
+# Common insertion target
+# ------------------------------------------------------------------------------
+
+# Each partition's registers are clocked at one common mean latency at SS, so
+# that the top drives all partition clock pins alike. A shorter tree gets
+# buffers ahead of its root, which every register shares, so its own timing
+# stays as it is.
+estimate_parasitics -placement
+read_constraints_after_tree
+if {[info exists cts_insertion_target]} {
+  set clock_port [[ord::get_db_block] findBTerm core_clk]
+  set port_box [$clock_port getBBox]
+  set added 0
+  while {$added < 8 && [mean_clock_arrival core_clk ss] < $cts_insertion_target - $cts_delay_step / 2} {
+    insert_buffer -buffer_cell $cts_root_buffer -net [get_nets -of_objects [get_ports core_clk]] \
+      -location [list [microns [$port_box xMin]] [microns [$port_box yMin]]] \
+      -buffer_name clock_delay_$added -net_name clock_delay_net_$added
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %d buffers ahead of the tree, mean latency at SS %.1f ps against %.1f" \
+    $added [mean_clock_arrival core_clk ss] $cts_insertion_target]
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
-read_constraints_after_tree
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 

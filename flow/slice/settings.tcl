@@ -74,6 +74,11 @@ set place_density       0.66
 set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew        30
+
+# Common mean latency of the partitions' registers at SS, the slice's own
+# tree, and the delay of one root buffer there
+set cts_insertion_target 233
+set cts_delay_step       25
 set setup_margin        0
 set hold_margin         5
 set hold_buffer_percent 40
