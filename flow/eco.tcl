@@ -39,8 +39,10 @@ close $report
 # ------------------------------------------------------------------------------
 
 # Each round repairs on the extracted wires, routes the changed nets again and
-# extracts anew. Hold repair pads only the ends that miss, because padding the
-# narrow ones took the setup slack of the partition inputs.
+# extracts anew. Setup repair only sizes cells, because new buffers in the
+# top's strip above the slices left the incremental route with shorts. Hold
+# repair pads only the ends that miss, because padding the narrow ones took
+# the setup slack of the partition inputs.
 set drc_report [stage_report 5_eco_drc]
 file copy -force [stage_report 5_route_drc] $drc_report
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -48,7 +50,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     break
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only \
     -max_buffer_percent $hold_buffer_percent

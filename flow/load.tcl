@@ -130,9 +130,9 @@ proc read_constraints_after_tree {} {
 
 # Hold repair may use the kit's delay cells, which the weak-cell rule bars
 # elsewhere. The partitions' inputs take some 40 ps of hold buffers each.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   unset_dont_use $::hold_cells
-  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent {*}$args
   set_dont_use $::hold_cells
 }
 
@@ -350,4 +350,5 @@ proc check_router_markers {drc_report} {
 # ------------------------------------------------------------------------------
 
 set partitions {}
+set route_hold_options {}
 source $flow_dir/$level/settings.tcl

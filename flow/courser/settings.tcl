@@ -97,9 +97,13 @@ set hold_buffer_percent 40
 
 set routing_adjustment  0.25
 
-# The repair on global routes keeps more in hand than the one after the clock
-# tree, for the change that extraction after the detailed route brings.
-set route_hold_margin   10
+# The repair on global routes pads only the ends that miss. With 10 ps in
+# hand and the narrow ends padded too, it put 1,201 hold buffers on shim and
+# encoder outputs that had 47 ps of hold to spare once extracted, at the ends
+# of the strip above the slices, and they cost setup. The repair on the
+# extracted routes takes the rest.
+set route_hold_margin   2
+set route_hold_options  -hold_missed_only
 
 # The repair on the extracted routes
 set eco_hold_margin     2
