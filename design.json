@@ -162,7 +162,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=grants"
+      "+test=grants",
+      "+test=long_count"
     ]
   },
   "spec": "doc/specification.rst",

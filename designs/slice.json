@@ -155,7 +155,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
-      "+test=grants"
+      "+test=grants",
+      "+test=long_count"
     ],
     "instance": "dut.u_slice0"
   },
