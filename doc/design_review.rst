@@ -98,9 +98,13 @@ benches named are the top testbench (courser_tb) and the aligner testbench
      - About 300 ps of clock path that is not common costs over 30 ps of hold
        at FF on the boundary hops.
      - medium
-     - Spine registers tapped from the trunk, tree balanced at FF and SS,
-       partition inputs with minimum delays covering the loss.
-     - Flat timing across the hierarchy at SS and FF.
+     - Partition inputs, and partition outputs that leave through top ports,
+       with -40 ps minimum delays that cover the loss. Both partitions built
+       to one mean latency (233 ps at SS), and the top's tree balanced to
+       the partitions' insertion delays by the tree builder. No separate
+       trunk was built for the spine registers.
+     - Flat timing check at SS and FF in both modes (run 03: +7.1 ps of hold
+       at FF, +26.3 ps on paths across partition boundaries).
    * - C1
      - A fabric reset of one fab_clk edge while a read to u_slice3 is on the
        ring, followed at once by a write: the old acknowledge completes the

@@ -285,6 +285,8 @@ A block that is offered stays offered, unchanged, until it is taken. The
 slice keeps this rule on receive and expects it of the shim on transmit.
 shim_rx{i}_ready acts in the cycle in which it is sampled, so a slice can pass
 one block per cycle. At LANES = 4 a slice offers up to one block per cycle.
+The shim may hold shim_rx{i}_ready low until it sees shim_rx{i}_valid, and
+raise it in the next cycle.
 
 4.4 AHB-Lite interface
 ----------------------
@@ -422,8 +424,11 @@ holds TX_START_FILL blocks (48 at reset).
 Until then, and whenever it holds fewer blocks than a request asks for, it
 marks the missing blocks invalid. The aligner sends the error control block
 in place of each invalid block, so only that instance is disturbed. A slice
-counts each invalid block in TX_UNDERFLOW once it has started, and the aligner
-counts the error blocks of each instance in TX_ERROR{i}.
+counts each invalid block in TX_UNDERFLOW once it has started for the first
+time after reset, refills after running empty included, and the aligner
+counts the error blocks of each instance in TX_ERROR{i}. Both also count the
+error block of a slot whose first bits were sent in an encoder word when no
+later grant arrived to complete it.
 
 7. Registers
 ============
