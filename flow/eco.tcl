@@ -35,6 +35,25 @@ puts $report [format "route    setup %8.2f ps  hold %8.2f ps" [worst_slack -max]
 close $report
 
 # ------------------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------------------
+
+# At the top a tie far from its partition pin can exceed the pin's slew
+# limit on the extracted wire, since the channels beside the slices have no
+# rows.
+set drc_report [stage_report 5_eco_drc]
+file copy -force [stage_report 5_route_drc] $drc_report
+if {[info exists eco_repair_design] && $eco_repair_design} {
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report
+  read_extracted_parasitics
+}
+
+# ------------------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------------------
 
@@ -43,8 +62,6 @@ close $report
 # top's strip above the slices left the incremental route with shorts. Hold
 # repair pads only the ends that miss, because padding the narrow ones took
 # the setup slack of the partition inputs.
-set drc_report [stage_report 5_eco_drc]
-file copy -force [stage_report 5_route_drc] $drc_report
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     break

@@ -26,64 +26,10 @@ stitch_scan_chains $scan_chains scan_in scan_out $scan_no_end
 # ------------------------------------------------------------------------------
 
 # Every switching port gets a buffer of its own, so that the level's timing
-# views see one known cell behind each pin.
+# views see one known cell behind each pin. At the top a port that meets
+# only a partition pin gets one too, which sign-off's electrical check asks
+# for.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-
-# A top port that meets only a partition pin loses its buffers again, the
-# port buffer and any that timing-driven placement put on the wire, because
-# the partition buffers that pin inside, and the rows above the slices, where
-# the shim ports stand, are cut.
-proc buffers_to_partition {net} {
-  set chain {}
-  while {1} {
-    set pins [lmap iterm [$net getITerms] {
-      if {[$iterm getInst] in $chain} continue
-      set iterm
-    }]
-    if {[llength $pins] != 1} {
-      return {}
-    }
-    set inst [[lindex $pins 0] getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      if {[string match fakeram7_* [$master getName]]} {
-        return {}
-      }
-      return $chain
-    }
-    if {![string match BUF* [$master getName]]} {
-      return {}
-    }
-    lappend chain $inst
-    set next "NULL"
-    foreach pin [$inst getITerms] {
-      if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
-        set next [$pin getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      return {}
-    }
-    set net $next
-  }
-}
-
-set feedthrough_buffers {}
-if {[llength $partitions] > 0} {
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach inst [buffers_to_partition $net] {
-      lappend feedthrough_buffers [$inst getName]
-    }
-  }
-}
-if {[llength $feedthrough_buffers] > 0} {
-  remove_buffers {*}$feedthrough_buffers
-  puts "place: [llength $feedthrough_buffers] port buffers before partition pins removed"
-}
 
 # ------------------------------------------------------------------------------
 # Repair and legalization

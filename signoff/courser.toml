@@ -76,11 +76,6 @@ what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "The slave answers single 32-bit transfers. A burst's beats reach it as separate NONSEQ or SEQ transfers, which need only HTRANS[1], and protection and lock change nothing in a register file (interface specification, section 4.4)."
 
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "test_mode is declared with the scan ports for the tester. The clock gates take their test enable from scan_en, and no level has a clock mux or an asynchronous reset outside the core reset synchronizer for it to control, so in this revision it drives nothing."
-
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
@@ -91,6 +86,13 @@ scheme = "other"
 from   = ["*"]
 to     = ["scan_out*"]
 reason = "A scan chain may end on a fab_clk register, whose output then reaches a scan_out port that the SDC times against core_clk. The scan outputs carry no data in functional mode, and in shift mode the tester drives both clocks from one source."
+
+# Scan data in func mode
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "In func mode scan_en holds every SI pin deselected, so scan_in carries no data and its setup is false. The equivalence run proves each netlist with scan_en at 0 equal to the RTL, where scan_in drives nothing. Shift mode times the chains against their own clocks."
 
 # Core reset
 [[crossing]]

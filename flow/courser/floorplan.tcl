@@ -27,8 +27,9 @@ foreach name $slices {x y} $slice_origins {
 # Buffers placed in the channel rows beside the slices' chain pins left M4
 # spacing and M5 shorts at every pin row, because their wires had to turn
 # into the dense pin rows. The rows in the channels on both sides of every
-# slice and above it, up to the die's top edge, are therefore cut away before
-# the taps go in. A placement blockage would leave the taps under it.
+# slice are therefore cut away before the taps go in. A placement blockage
+# would leave the taps under it. The rows above the slices stay for the
+# buffers of the shim ports, whose pins face the die's top edge.
 proc clear_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   foreach row [$block getRows] {
@@ -59,5 +60,5 @@ set die_top [expr {round([tcl::mathfunc::max {*}[lmap {x y} $die_area {set y}]] 
 set channel [expr {round($channel_width * $dbu)}]
 foreach name $slices {
   set box [[$block findInst $name] getBBox]
-  clear_rows [expr {[$box xMin] - $channel}] [$box yMin] [expr {[$box xMax] + $channel}] $die_top
+  clear_rows [expr {[$box xMin] - $channel}] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]
 }

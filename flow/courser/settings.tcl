@@ -107,5 +107,6 @@ set route_hold_options  -hold_missed_only
 
 # The repair on the extracted routes
 set eco_hold_margin     2
+set eco_repair_design   1
 set eco_rounds          2
 set eco_setup_margin    3
