@@ -40,8 +40,20 @@ set_output_delay {*}$core -min   0 $shim_outputs
 # The scan ports carry no functional data. They take the tester's 25 % of the
 # period in this mode too, so that nothing is left unconstrained before or
 # after the chains are stitched.
-set test_inputs  [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports scan_out*]
+# The top's own chains take scan ports 0 to 3 in the order of their clocks'
+# names, so chain 3 holds the fab_clk flip-flops and its ports count from
+# fab_clk below. Every other chain is on core_clk.
+set fabric_chain 3
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set index 0} {$index < 68} {incr index} {
+  if {$index != $fabric_chain} {
+    lappend core_scan_inputs  "scan_in\[$index\]"
+    lappend core_scan_outputs "scan_out\[$index\]"
+  }
+}
+set test_inputs  [get_ports [concat {scan_en test_mode} $core_scan_inputs]]
+set test_outputs [get_ports $core_scan_outputs]
 set test_share   [expr {0.25 * 709.2}]
 set_input_delay  {*}$core -max $test_share $test_inputs
 set_input_delay  {*}$core -min 0           $test_inputs
@@ -81,12 +93,24 @@ set_input_delay  {*}$fabric -min    0 $ahb_inputs
 set_output_delay {*}$fabric -max 1100 $ahb_outputs
 set_output_delay {*}$fabric -min    0 $ahb_outputs
 
+# Scan chain 3
+set fabric_test_inputs  [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_test_outputs [get_ports "scan_out\[$fabric_chain\]"]
+set fabric_test_share   [expr {0.25 * 2000.0}]
+set_input_delay  {*}$fabric -max $fabric_test_share $fabric_test_inputs
+set_input_delay  {*}$fabric -min 0                  $fabric_test_inputs
+set_output_delay {*}$fabric -max $fabric_test_share $fabric_test_outputs
+set_output_delay {*}$fabric -min 0                  $fabric_test_outputs
+if {[info exists ::layout_flow]} {
+  set_false_path -setup -from $fabric_test_inputs
+  set_false_path -setup -to $fabric_test_outputs
+}
+
 # ==============================================================================
 # Crossing between fab_clk and core_clk
 # ==============================================================================
 
-# The register bridge crosses, and so does a scan chain that ends on a fab_clk
-# register. The bridge's request, acknowledge and reset-state lines pass
+# The register bridge crosses. Its request, acknowledge and reset-state lines pass
 # two-stage synchronizers, and its held address, write data and read data are
 # copied on a synchronized edge, two or more cycles of the capturing clock after
 # the line toggles. One core period bounds every path between the clocks, so a

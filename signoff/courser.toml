@@ -80,13 +80,6 @@ reason = "The slave answers single 32-bit transfers. A burst's beats reach it as
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Scan outputs
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out*"]
-reason = "A scan chain may end on a fab_clk register, whose output then reaches a scan_out port that the SDC times against core_clk. The scan outputs carry no data in functional mode, and in shift mode the tester drives both clocks from one source."
-
 # Scan data in func mode
 [[crossing]]
 scheme = "other"
