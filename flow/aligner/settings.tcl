@@ -11,9 +11,10 @@ set planned_utilization 0.60
 # ------------------------------------------------------------------------------
 
 # The height is fixed by the top's channels round the notch. The width gives
-# 59 % utilization with the first synthesis's cells.
-set die_area            {0 0 96 115}
-set core_area           {0.540 0.540 95.418 114.210}
+# 59 % utilization at placement, port buffers included; at 96 um the buffers
+# took it to 60.2 %.
+set die_area            {0 0 98 115}
+set core_area           {0.540 0.540 97.416 114.210}
 set macro_halo          2.0
 set tap_distance        25
 set row_min_height      0.0
