@@ -68,7 +68,10 @@ if {$level eq "courser"} {
     -pitch $pdn_m9_pitch -offset $pdn_m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8}
+  # The stack from M5 to M8 passes V6, whose cuts the deck wants 45 nm apart,
+  # and pdngen's default array sets them 34 nm apart (17,656 spacing markers
+  # at sign-off).
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

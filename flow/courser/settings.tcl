@@ -45,17 +45,20 @@ set pdn_m5_width        0.120
 set pdn_m5_spacing      0.072
 set pdn_m5_pitch        5.400
 set pdn_m5_offset       0.300
+# M7 to M9 stand at half their first pitch. At 10.8 um (M7) and 21.6 um (M8,
+# M9) sign-off read 22.5 mV (3.2 %) of static drop at the aligner's pins and
+# 13.9 mV at u_slice0's, over the top's 2.5 % share.
 set pdn_m7_width        0.544
 set pdn_m7_spacing      0.128
-set pdn_m7_pitch        10.800
+set pdn_m7_pitch        5.400
 set pdn_m7_offset       1.000
 set pdn_m8_width        1.600
 set pdn_m8_spacing      1.000
-set pdn_m8_pitch        21.600
+set pdn_m8_pitch        10.800
 set pdn_m8_offset       2.000
 set pdn_m9_width        1.600
 set pdn_m9_spacing      1.000
-set pdn_m9_pitch        21.600
+set pdn_m9_pitch        10.800
 set pdn_m9_offset       2.000
 
 # Partition power for the drop estimate, from their own estimates at SS
