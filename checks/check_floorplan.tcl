@@ -138,8 +138,10 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Repair may use the kit's clock buffers and inverters (CKINVDC) on data
+# paths too.
 proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV|CKBUF)} [[$inst getMaster] getName]]
 }
 
 proc is_flop {inst} {

@@ -297,10 +297,10 @@ proc trace_chain {name chain} {
       continue
     }
     switch -regexp -- $master {
-      {^(BUF|HB)} {
+      {^(BUF|HB|CKBUF)} {
         set bit [dict get $pins A]
       }
-      {^INV} {
+      {^(INV|CKINV)} {
         incr inversions
         set bit [dict get $pins A]
       }
