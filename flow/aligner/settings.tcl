@@ -84,10 +84,10 @@ set hold_buffer_percent 40
 
 set routing_adjustment  0.25
 
-# Extraction after the detailed route has moved hold slack by 5 to 12 ps to
-# the bad against the global routes' estimate, so the repair on global routes
-# keeps more in hand than the one after the clock tree.
-set route_hold_margin   15
+# The repair on global routes keeps 5 ps in hand, and the eco stage makes up
+# on the extracted wires what the estimate missed. At 15 ps the spine inputs
+# took up to five hold cells and ended 0.2 ps short of setup.
+set route_hold_margin   5
 
 # The repair on the extracted routes
 set eco_hold_margin     2
