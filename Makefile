@@ -290,7 +290,7 @@ BENCH_SEED ?= 1
 
 bench_top_courser   := courser_tb
 bench_dir_courser   := tb/top
-bench_tests_courser := workload offsets stall start_fill core_reset fabric_reset registers grants
+bench_tests_courser := workload offsets stall start_fill core_reset fabric_reset registers grants long_count
 
 bench_top_aligner   := courser_aligner_tb
 bench_dir_aligner   := tb/aligner
@@ -323,14 +323,14 @@ signoff: handoff
 .PHONY: ci ci-checks ci-flow
 ci: ci-checks ci-flow
 
-# Mutants run from the first passing bench on. Each level has its own output
-# folder, since a run empties its folder.
+# Mutants run from the first passing bench on, and coverage from RTL freeze
+# on. Each level has its own output folder, since a run empties its folder.
 CI_CORES ?= 8
 
 ci-checks:
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(CI_CORES) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
 	    --out $(BUILD)/signoff/ci_$$level || failed=1; \
 	done; \
 	exit $$failed
