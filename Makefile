@@ -315,7 +315,7 @@ signoff: handoff
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan check-scan check-reset check-flat-timing check-targets || failed=1; \
+	$(MAKE) --no-print-directory FLAT_REFERENCE=signoff check-floorplan check-scan check-reset check-flat-timing check-targets || failed=1; \
 	exit $$failed
 
 # CI runs the quick checks first, so that a broken bench fails early, then
