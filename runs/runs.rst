@@ -100,3 +100,75 @@ standard cell area without fill, decap and taps.
      - 0
      - 0 (1,136 on notch edges)
      - 1,012
+   * - 04
+     - slice
+     - final, signed off
+     - +0.8 (sign-off +5.3)
+     - 0
+     - +2.0 (sign-off +0.9)
+     - 0
+     - 0
+     - 3,449
+   * - 04
+     - aligner
+     - final, signed off
+     - +4.7 (sign-off +8.7)
+     - 0
+     - +2.7 (sign-off +2.9)
+     - 0
+     - 0
+     - 6,990
+   * - 04
+     - courser
+     - final
+     - +36.2
+     - 0
+     - +4.4
+     - 0
+     - 0 (1,136 on notch edges)
+     - 1,012
+   * - 05
+     - courser
+     - final
+     - +35.9
+     - 0
+     - +3.2
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,080
+   * - 06
+     - aligner
+     - final
+     - -0.2
+     - -0.2
+     - +3.2
+     - 0
+     - 0
+     - not kept (63.6 % routed)
+   * - 06
+     - courser
+     - final
+     - +52.0
+     - 0
+     - +4.6
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,080
+   * - 07
+     - aligner
+     - final
+     - +2.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 6,830
+   * - 07
+     - courser
+     - final
+     - +46.6
+     - 0
+     - +5.5
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,098

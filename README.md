@@ -12,36 +12,61 @@ instance slice placed four times, with 16 SRAM macros in all.
 
 ![Routed top level](doc/images/courser.png)
 
-The picture shows the routed top of run 02 with the five partitions as their
+The picture shows the routed top of run 07 with the five partitions as their
 abstracts, drawn by `make picture` from the routed DEF.
 
-**This revision is not signed off.** No level has had a whole `signoff run`
-yet, and setup at SS still misses after routing in the slice and the top.
-Every open item stands in `signoff/pending`, the table below says which run
-gave each figure, and `runs/` records the deciding runs.
+**The top level is not signed off.** The last whole `signoff run` of
+each level (run 07 for the aligner and the top, run 04 for the slice, whose
+layout has not changed since) gave SIGNOFF PASS for the aligner and the
+slice. The top passed 28 of its 29 checks, timing, power, IR drop, LVS and
+the levels check among them, and failed DRC on three rules in its own power
+grid and near the slices' SRAM pins (8,771 markers), which stand in
+`signoff/pending` with the other open items: the routed utilization of the
+two partitions and the skew between the partitions' clock pins. `runs/`
+records the deciding runs.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. Runs 01 and
-02 are recorded in `runs/`. All timing rests on the SRAMs' typical-only
-views, so it is an estimate until sign-off.
+The figures below come from the runs named in the last column, which are
+recorded in `runs/`. Sign-off figures come from `signoff run` on each level
+(`build/signoff/LEVEL/report.json`, with the main figures kept in
+`runs/signoff.csv`, which `signoff run --record` writes). All timing rests on the SRAMs' typical-only views, which
+sign-off derates by 10 % each way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | aligner +14.2 ps; slice -55.2 ps (TNS -10.9 ns); top -63.4 ps (TNS -1.85 ns) | run 02, final stage of each level |
-| Hold at SS and FF | slack >= 0 | FF: aligner +3.7 ps, slice -7.4 ps, top +6.4 ps | run 02, final stage |
-| Placed setup at SS | within 35 ps of the period | slice +53.7 ps, aligner +103.3 ps, top +82.1 ps | run 02, placement |
-| Fabric clock | 500 MHz | timed in the top's flow SDC, not signed off | |
-| Scan shift | 100 MHz | shift mode not yet timed on a layout | |
-| Port budgets | 250, 320, 1,100 ps | in the SDCs; `signoff --early` passes at every level | CI |
-| SLVT share | at most 28 % of cells | slice 3.1 %, aligner 0.2 %, top 0.2 % | run 02 |
-| Utilization | slice 59 % base, aligner 60 % | placed: slice 58.9 %, aligner 58.5 %; routed: slice 66.3 %, aligner 63.8 % | run 02, floorplan check |
-| Channels between partitions | at most 12 um | 12.0 um | run 02, floorplan check |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | slice 0.46 %, aligner 0.49 %, top 2.02 % | run 02, flow estimate at placement |
-| Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +4.5 ps, slice +5.3 ps, top +50.6 ps; flat: +22.7 ps (+46.2 ps across partition boundaries) | runs 04 (slice), 07, sign-off and flat timing check |
+| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +3.1 ps, slice +0.9 ps, top +3.8 ps; flat: +5.2 ps (+19.1 ps across boundaries) at FF | runs 04 (slice), 07 |
+| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 07, sign-off |
+| Scan shift | 100 MHz | met in every level's shift mode at sign-off | runs 04, 07, sign-off |
+| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 04, 07, sign-off |
+| SLVT share | at most 28 % of cells | aligner 0.3 %, slice 11.6 %, top 0.0 % | runs 04, 07, target check |
+| Utilization | slice 64 % (about 59 % base), aligner 60 % | placed: slice 60.6 %, aligner 59.0 %; routed: slice 66.5 %, aligner 62.4 % (open) | runs 04, 07, floorplan and target checks |
+| Channels between partitions | at most 12 um | 12.0 um | run 07, target check |
+| Partition clock pins at the top | one common insertion target | built to 233 ps at SS; sign-off reads a mean latency of 229 ps (slice) and 218 ps (aligner); pin skew 37.6 ps at SS and 24.7 ps at FF (open) | runs 04, 07, sign-off and target check |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.23 %, slice 0.35 %, top 0.98 % | runs 04, 07, sign-off |
+| Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
+| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; top fails on M4.W.3, M6.W.2 and V7.M7.EN.1 (8,771 markers, open); LVS passes at every level | runs 04, 07, sign-off |
 | Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s | top bench, `+test=workload` |
 | Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread | aligner bench, every run |
 | Encoder ready latency | fixed | 24 cycles | both benches |
+| Coverage | 90 % of lines and branches | aligner 99.5 / 99.4 %, slice 99.4 / 99.4 %, top 98.8 / 98.8 % | sign-off |
+
+## Outlines and RTL freeze
+
+The RTL is frozen at commit `b68a425` (the top counter's flags), the last
+change to `rtl/`. No report of runs 03 to 05 called for another RTL change,
+and coverage runs in CI from this freeze on. The outlines below are those of
+the freeze. Utilization counts cells, taps and macros over the core area
+after routing, as the flow's area report and the target check do. Sign-off
+counts the top's die and core by their bounding box (149,816 and 148,953
+um2), which gives it 36.3 %.
+
+| Level | Die (um) | Die (um2) | Core (um) | Core (um2) | Utilization, routed | Run |
+|---|---|---|---|---|---|---|
+| courser_aligner | 98 x 115 | 11,270 | 96.876 x 113.670 | 11,012 | 62.4 % (placed 59.0 %) | run 07 |
+| courser_slice | 64.896 x 160 | 10,383 | 63.774 x 158.760 | 10,125 | 66.5 % (placed 60.6 %) | run 04 |
+| courser | 488 x 307 L, less a 368 x 110 notch | 109,336 | 486.918 x 305.910 L, less a 368.010 x 110.160 notch | 108,413 | 49.9 % | run 07 |
 
 ## Size
 
@@ -50,12 +75,12 @@ table below gives both. LANES is 4, which gives the slice count nearest its
 estimate (LANES = 2 gives 10,934 cells and LANES = 3 gives 11,397). No logic
 was added or removed to approach an estimate.
 
-| Level | Estimate | Synthesized (run 01) | Corrected planned size |
+| Level | Estimate | Synthesized (runs 04, 07) | Placed and routed (runs 04, 07) |
 |---|---|---|---|
-| courser_aligner | 55,000 | 33,230 | 33,000 |
-| courser_slice, each of four | 58,000 | 11,709 | 12,000 |
-| courser, own cells | 25,000 | 3,166 | 3,200 |
-| Whole design | 310,000 | 83,232 | 84,000 |
+| courser_aligner | 55,000 | 33,230 | 41,076 |
+| courser_slice, each of four | 58,000 | 11,705 | 22,881 |
+| courser, own cells | 25,000 | 3,143 | 8,749 |
+| Whole design | 310,000 | 83,193 | |
 
 ## Building and testing
 
@@ -63,17 +88,22 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design`, `bench` and `mutants` checks
-at every level, then the flow at full size through detailed routing at every
+It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
+`coverage` checks at every level, then the flow at full size through
+detailed routing and the repair on extracted wires (the eco stage) at every
 level, the equivalence check of each routed netlist against the RTL, the
 early sign-off of each placed level, and the project's own checks: the
 floorplan and scan check of each placed level, the gate on each routed level
 (unconstrained endpoints, constraints that match nothing, macros, supplies,
 unrouted nets, and router markers or negative slack that `signoff/pending`
 does not list), the scan shift simulation through every chain and the
-four-state reset simulation. `make`
-alone rebuilds every result and the hand-off views from the committed files,
-and `make signoff` runs the whole sign-off of every level.
+four-state reset simulation. `make` alone rebuilds every result and the
+hand-off views (GDS, netlist, SPEF and SDC of each level, LEF and Liberty of
+each partition) from the committed files. `make signoff` runs the whole
+sign-off of every level, then the own checks that sign-off does not make:
+floorplan and scan, scan shift, reset, flat timing across the hierarchy
+(`make check-flat-timing`) and the design targets on the final layouts
+(`make check-targets`).
 
 The project needs, on the PATH, the `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
@@ -91,7 +121,7 @@ and Python 3.11. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC of each level: flow, func and shift |
 | `flow/` | Layout scripts, one per stage, and each level's settings and floorplan |
 | `tools/` | Tool commands, the synthesis script and the tool versions |
-| `checks/` | The project's own checks: floorplan and scan |
+| `checks/` | The project's own checks: floorplan and scan, routed gates, scan and reset simulation, flat timing, design targets |
 | `signoff/` | Sign-off configurations, locked limits and the open items |
 | `doc/` | Design and interface specifications, design review, integration notes |
-| `runs/` | Table of runs and the record of each deciding run |
+| `runs/` | Table of runs, the record of each deciding run, sign-off figures and report excerpts |
