@@ -105,8 +105,13 @@ The top's DRC found three rules that stock blocks do not break:
 
 The M6 markers are the landing pads of the M5 to M8 via stack, which take
 the height of the 1.6 um M8 straps. The V7 markers lie at the ends of M7
-straps beside the slices, and the M4 markers inside the slices' outlines near
-their SRAM pin columns; neither cause has been found. All three stand open.
+straps beside the slices; their cause has not been found. The M4 markers lie
+on the pin shapes of the fakeram SRAMs inside the slices (one at 29.6 um
+into u_slice2, 4 um inside its receive payload SRAM). The slice's own run
+counts the same shapes among the rules that stock blocks break (72 markers
+in its sampled windows) and passes, while the top judges them against stock
+blocks without SRAMs, so that row is open with a 'tool:' reason. All three
+stand open.
 The flat timing check on run 07 read +22.7 ps of setup at SS and +5.2 ps of
 hold at FF in func mode (+46.2 and +19.1 ps on paths across partition
 boundaries). The target check failed on the routed utilization of both

@@ -19,9 +19,13 @@ abstracts, drawn by `make picture` from the routed DEF.
 each level (run 07 for the aligner and the top, run 04 for the slice, whose
 layout has not changed since) gave SIGNOFF PASS for the aligner and the
 slice. The top passed 28 of its 29 checks, timing, power, IR drop, LVS and
-the levels check among them, and failed DRC on three rules in its own power
-grid and near the slices' SRAM pins (8,771 markers), which stand in
-`signoff/pending` with the other open items: the routed utilization of the
+the levels check among them, and failed DRC on three rules (8,771 markers).
+M6.W.2 lies in the top's own power grid, and V7.M7.EN.1 near M7 strap ends
+(not analysed further). The third (M4.W.3) is on the SRAM pin
+shapes inside the slices, which the slice's own run counts among the rules
+that stock blocks break and passes; its row in `signoff/pending` starts
+with 'tool:', and the slice's passing run stands in for it. The rows stand
+with the other open items: the routed utilization of the
 two partitions and the skew between the partitions' clock pins. `runs/`
 records the deciding runs.
 
@@ -46,7 +50,7 @@ sign-off derates by 10 % each way, so it is an estimate in that respect.
 | Partition clock pins at the top | one common insertion target | built to 233 ps at SS; sign-off reads a mean latency of 229 ps (slice) and 218 ps (aligner); pin skew 37.6 ps at SS and 24.7 ps at FF (open) | runs 04, 07, sign-off and target check |
 | Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.23 %, slice 0.35 %, top 0.98 % | runs 04, 07, sign-off |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
-| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; top fails on M4.W.3, M6.W.2 and V7.M7.EN.1 (8,771 markers, open); LVS passes at every level | runs 04, 07, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; top fails on M6.W.2 in its power grid and V7.M7.EN.1 (606 markers, open) and on M4.W.3 at the slices' SRAM pins (8,165, open with a 'tool:' row); LVS passes at every level | runs 04, 07, sign-off |
 | Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s | top bench, `+test=workload` |
 | Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread | aligner bench, every run |
 | Encoder ready latency | fixed | 24 cycles | both benches |
