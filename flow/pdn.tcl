@@ -70,8 +70,10 @@ if {$level eq "courser"} {
   add_pdn_connect -grid core -layers {M2 M5}
   # The stack from M5 to M8 passes V6, whose cuts the deck wants 45 nm apart,
   # and pdngen's default array sets them 34 nm apart (17,656 spacing markers
-  # at sign-off).
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+  # at sign-off). Its M6 pads may stand at most 640 nm tall, and with all the
+  # rows that the 1.6 um M8 strap holds they took its height (557 markers),
+  # so six rows of cuts are kept.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
