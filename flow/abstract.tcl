@@ -51,6 +51,11 @@ proc write_corner_view {corner} {
   }
   write_timing_model -corner $corner -library_name ${::level}_$corner \
     -cell_name $::top_module $::abstract_dir/${::level}_$corner.lib
+
+  # Mean latency of the registers, which the top's tree balances against
+  set latency [open $::abstract_dir/${::level}_${corner}_latency.txt w]
+  puts $latency [format %.2f [mean_clock_arrival core_clk]]
+  close $latency
 }
 
 if {[info exists ::env(ABSTRACT_CORNER)]} {

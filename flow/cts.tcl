@@ -4,6 +4,58 @@
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
+# ------------------------------------------------------------------------------
+# Partition views for the tree
+# ------------------------------------------------------------------------------
+
+# The tree balances a partition's clock pin by the longest clock path of its
+# model. At SS that runs about 50 ps past the mean in the slice and 20 ps in
+# the aligner, though both are built to one mean latency, and the slices'
+# pins came out 38 ps ahead of the aligner's. The tree therefore reads copies
+# of the views whose clock tree paths carry the partitions' average mean
+# latency at each corner, so that it balances the pins alike. Timing reads
+# the views as written in every other stage.
+if {[info exists cts_partition_views] && $cts_partition_views} {
+  set partition_view_dir $build_dir/objects/tree_views
+  file mkdir $partition_view_dir
+  foreach corner $corners {
+    set total 0.0
+    foreach part $partitions {
+      set file [open $build_root/$part/abstract/${part}_${corner}_latency.txt]
+      set total [expr {$total + [string trim [read $file]]}]
+      close $file
+    }
+    set latency [format %.2f [expr {$total / [llength $partitions]}]]
+    puts "cts: partition latency at $corner $latency ps"
+
+    foreach part $partitions {
+      set file [open $build_root/$part/abstract/${part}_$corner.lib]
+      set lines [split [read $file] \n]
+      close $file
+      set tables 0
+      set replaced 0
+      set view {}
+      foreach line $lines {
+        if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line]} {
+          set tables 2
+        } elseif {$tables > 0 && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+          set count [llength [split $values ,]]
+          set line $head[join [lrepeat $count $latency] ,]$tail
+          incr tables -1
+          incr replaced
+        }
+        lappend view $line
+      }
+      if {$replaced != 4} {
+        error "$part $corner view: $replaced clock tree path tables, not 4"
+      }
+      set file [open [partition_lib $part $corner] w]
+      puts -nonewline $file [join $view \n]
+      close $file
+    }
+  }
+}
+
 load_stage 2_place
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -121,6 +173,81 @@ if {[info exists cts_insertion_target]} {
   }
   puts [format "cts: %d buffers ahead of the tree, mean latency at SS %.1f ps against %.1f" \
     $added [mean_clock_arrival core_clk ss] $cts_insertion_target]
+}
+
+# ------------------------------------------------------------------------------
+# Partition clock pins
+# ------------------------------------------------------------------------------
+
+# The tree leaves the partitions' clock pins some ps apart. Each pin has a
+# leaf buffer of its own, which takes the size that brings the pin closest to
+# the pins' mean arrival at SS and FF, each miss counted against its corner's
+# share of the skew budget (cts_pin_skew).
+proc pin_arrival {pin corner} {
+  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  set head "(core_clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc pin_arrivals {pins corner} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [pin_arrival $pin $corner]
+  }
+  return $arrivals
+}
+
+proc size_pin_driver {pin targets} {
+  set driver [[[[ord::get_db_block] findITerm $pin] getNet] getFirstOutput]
+  set name [[$driver getInst] getName]
+  set best ""
+  foreach cell $::cts_pin_buffers {
+    replace_cell $name $cell
+    estimate_parasitics -placement
+    set cost 0.0
+    foreach {corner target} $targets {
+      set miss [expr {abs($target - [pin_arrival $pin $corner]) / [dict get $::cts_pin_skew $corner]}]
+      set cost [expr {max($cost, $miss)}]
+    }
+    if {$best eq "" || $cost < $best_cost} {
+      set best $cell
+      set best_cost $cost
+    }
+  }
+  replace_cell $name $best
+  estimate_parasitics -placement
+}
+
+if {[info exists cts_pin_buffers]} {
+  set pins {}
+  foreach part $partitions {
+    foreach inst [instances_of courser_$part] {
+      lappend pins $inst/core_clk
+    }
+  }
+  estimate_parasitics -placement
+  set targets {}
+  foreach corner {ss ff} {
+    set arrivals [pin_arrivals $pins $corner]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend targets $corner $mean
+    puts [format "cts: partition clock pins at %s from the tree: %s ps, mean %.1f" \
+      $corner [lmap arrival $arrivals {format %.1f $arrival}] $mean]
+  }
+
+  for {set round 0} {$round < 2} {incr round} {
+    foreach pin $pins {
+      size_pin_driver $pin $targets
+    }
+  }
+
+  foreach corner {ss ff} {
+    puts "cts: partition clock pins at $corner: [lmap arrival [pin_arrivals $pins $corner] {format %.1f $arrival}] ps"
+  }
 }
 
 # ------------------------------------------------------------------------------

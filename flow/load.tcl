@@ -76,6 +76,9 @@ proc partition_lef {part} {
   return $::build_root/$part/abstract/$part.lef
 }
 proc partition_lib {part corner} {
+  if {[info exists ::partition_view_dir]} {
+    return $::partition_view_dir/${part}_$corner.lib
+  }
   return $::build_root/$part/abstract/${part}_$corner.lib
 }
 

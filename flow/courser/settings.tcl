@@ -90,6 +90,11 @@ set place_density       0.60
 set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew        30
+set cts_partition_views 1
+set cts_pin_skew        {ss 10.0 ff 5.0}
+set cts_pin_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                         BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                         BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set setup_margin        0
 set hold_margin         5
 set hold_buffer_percent 40
