@@ -309,11 +309,14 @@ bench:
 	  then echo "$(bench) $(test): pass"; else echo "$(bench) $(test): FAIL"; failed=1; fi;)) \
 	exit $$failed
 
+# SIGNOFF_OPTIONS=--record writes each level's figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+
 .PHONY: signoff
 signoff: handoff
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml || failed=1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory FLAT_REFERENCE=signoff check-floorplan check-scan check-reset check-flat-timing check-targets || failed=1; \
 	exit $$failed
