@@ -100,11 +100,14 @@ benches named are the top testbench (courser_tb) and the aligner testbench
      - medium
      - Partition inputs, and partition outputs that leave through top ports,
        with -40 ps minimum delays that cover the loss. Both partitions built
-       to one mean latency (233 ps at SS), and the top's tree balanced to
-       the partitions' insertion delays by the tree builder. No separate
-       trunk was built for the spine registers.
+       to one mean latency (233 ps at SS). The top's tree balances the
+       partitions' clock pins on their mean latency, and each pin's leaf
+       buffer is sized toward the pins' mean arrival at SS and FF. No
+       separate trunk was built for the spine registers.
      - Flat timing check at SS and FF in both modes (run 03: +7.1 ps of hold
-       at FF, +26.3 ps on paths across partition boundaries).
+       at FF, +26.3 ps on paths across partition boundaries; run 10: +20.5
+       ps across the boundaries). Target check on the pins (run 10: 4.6 ps
+       at SS, 2.1 ps at FF).
    * - C1
      - A fabric reset of one fab_clk edge while a read to u_slice3 is on the
        ring, followed at once by a write: the old acknowledge completes the

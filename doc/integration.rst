@@ -16,19 +16,21 @@ parasitics and the constraints of both modes, and for each partition its LEF
 and its Liberty views. ``make handoff`` writes them to ``build/handoff``.
 The table below lists the files of each level.
 
-=============  ============================================================
-File           Content
-=============  ============================================================
-6_final.gds    Layout, streamed from the final database
-6_final.v      Final netlist, scan chains stitched
-6_final.spef   Parasitics extracted from the final layout
-LEVEL.sdc      Flow constraints, scan_en and test_mode free
-LEVEL_func.sdc Functional mode, scan_en and test_mode held at 0
-LEVEL_shift.sdc Scan shift mode, every clock at 10 ns
-LEVEL.lef      Abstract of a partition (aligner and slice only)
-LEVEL_ss.lib   Partition timing at SS, 0.63 V, 100 C
-LEVEL_ff.lib   Partition timing at FF
-=============  ============================================================
+==========================  ======================================================
+File                        Content
+==========================  ======================================================
+6_final.gds                 Layout, streamed from the final database
+6_final.v                   Final netlist, scan chains stitched
+6_final.spef                Parasitics extracted from the final layout
+LEVEL.sdc                   Flow constraints, scan_en and test_mode free
+LEVEL_func.sdc              Functional mode, scan_en and test_mode held at 0
+LEVEL_shift.sdc             Scan shift mode, every clock at 10 ns
+LEVEL.lef                   Abstract of a partition (aligner and slice only)
+LEVEL_ss.lib                Partition timing at SS, 0.63 V, 100 C
+LEVEL_ff.lib                Partition timing at FF
+LEVEL_tt.lib                Partition timing at TT, for the top's typical corner
+LEVEL_CORNER_latency.txt    Mean clock latency of a partition's registers in ps
+==========================  ======================================================
 
 The SRAM macros (fakeram7_64x256 and fakeram7_64x21) have a typical timing
 view only, so every timing figure that passes through them is an estimate,

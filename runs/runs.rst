@@ -172,3 +172,93 @@ standard cell area without fill, decap and taps.
      - 0
      - 0 (1,135 on notch edges)
      - 1,098
+   * - 08
+     - courser
+     - final
+     - +47.6
+     - 0
+     - +3.8
+     - 0
+     - 0 (1,135 on notch edges)
+     - not kept (machine replaced)
+   * - 09
+     - aligner
+     - final, signed off
+     - +2.9 (sign-off +4.5)
+     - 0
+     - +3.7 (sign-off +3.1)
+     - 0
+     - 0
+     - 6,830
+   * - 09
+     - slice
+     - final, signed off
+     - +0.8 (sign-off +5.3)
+     - 0
+     - +2.1 (sign-off +0.9)
+     - 0
+     - 0
+     - 3,449
+   * - 09
+     - courser
+     - final
+     - +47.5 (sign-off +50.7)
+     - 0
+     - +3.8 (sign-off +2.0)
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,097
+   * - 10
+     - aligner
+     - final, signed off (as run 09)
+     - +2.9 (sign-off +4.5)
+     - 0
+     - +3.7 (sign-off +3.1)
+     - 0
+     - 0
+     - 6,830
+   * - 10
+     - slice
+     - final, signed off (as run 09)
+     - +0.8 (sign-off +5.3)
+     - 0
+     - +2.1 (sign-off +0.9)
+     - 0
+     - 0
+     - 3,449
+   * - 10
+     - courser
+     - final, sign-off open (M4.W.3)
+     - +51.1 (sign-off +84.0)
+     - 0
+     - +5.5 (sign-off +3.0)
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,092
+   * - 11
+     - aligner
+     - final (trial, not kept)
+     - +4.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 6,824
+   * - 11
+     - slice
+     - final (trial, not kept)
+     - +0.9
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 3,388
+   * - 11
+     - courser
+     - final (trial, not kept)
+     - +42.7
+     - 0
+     - +4.6
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,096

@@ -20,19 +20,19 @@ aligner,wire_length_um,331380
 courser,bench_cycles,7866
 courser,bench_rx_gbps,413.1
 courser,bench_tx_gbps,408.8
-courser,cell_area_um2,1098.22
+courser,cell_area_um2,1092.33
 courser,core_area_um2,148953
 courser,die_area_um2,149816
 courser,excepted_endpoints,384
 courser,exceptions,16
-courser,hold_slack_ns,0.003804
+courser,hold_slack_ns,0.003048
 courser,max_delays_ns,0.7092
 courser,period_ns,0.7092
-courser,power_mw,257.253
-courser,setup_slack_ns,0.050619
+courser,power_mw,257.201
+courser,setup_slack_ns,0.083966
 courser,synth_cells,3143
 courser,timed_endpoints,18796
-courser,wire_length_um,318516
+courser,wire_length_um,318050
 slice,bench_cycles,7866
 slice,bench_rx_gbps,413.1
 slice,bench_tx_gbps,408.8

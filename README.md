@@ -12,22 +12,20 @@ instance slice placed four times, with 16 SRAM macros in all.
 
 ![Routed top level](doc/images/courser.png)
 
-The picture shows the routed top of run 07 with the five partitions as their
+The picture shows the routed top of run 10 with the five partitions as their
 abstracts, drawn by `make picture` from the routed DEF.
 
-**The top level is not signed off.** The last whole `signoff run` of
-each level (run 07 for the aligner and the top, run 04 for the slice, whose
-layout has not changed since) gave SIGNOFF PASS for the aligner and the
-slice. The top passed 28 of its 29 checks, timing, power, IR drop, LVS and
-the levels check among them, and failed DRC on three rules (8,771 markers).
-M6.W.2 lies in the top's own power grid, and V7.M7.EN.1 near M7 strap ends
-(not analysed further). The third (M4.W.3) is on the SRAM pin
-shapes inside the slices, which the slice's own run counts among the rules
-that stock blocks break and passes; its row in `signoff/pending` starts
-with 'tool:', and the slice's passing run stands in for it. The rows stand
-with the other open items: the routed utilization of the
-two partitions and the skew between the partitions' clock pins. `runs/`
-records the deciding runs.
+**The top level is not signed off.** The last `make signoff`, run 10 from a
+clean clone of the repository, gave SIGNOFF PASS for the aligner and the
+slice and SIGNOFF OPEN for the top. The top passed 28 of its 29 checks,
+timing, power, IR drop, LVS and the levels check among them. Its DRC finds
+one rule that stock blocks do not break, M4.W.3 (8,386 markers), on M4 via
+pads of the slices' own grids that lie on their SRAMs' 96 nm M4 supply
+stripes. The slice's own run counts the same shapes among the rules that
+stock blocks break and passes, so that row in `signoff/pending` starts with
+'tool:', and the slice's passing run stands in for it. The project's own
+checks passed but for the routed utilization of the two partitions, which
+stands open with its figures. `runs/` records the deciding runs.
 
 ## Targets and results
 
@@ -39,18 +37,18 @@ sign-off derates by 10 % each way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +4.5 ps, slice +5.3 ps, top +50.6 ps; flat: +22.7 ps (+46.2 ps across partition boundaries) | runs 04 (slice), 07, sign-off and flat timing check |
-| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +3.1 ps, slice +0.9 ps, top +3.8 ps; flat: +5.2 ps (+19.1 ps across boundaries) at FF | runs 04 (slice), 07 |
-| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 07, sign-off |
-| Scan shift | 100 MHz | met in every level's shift mode at sign-off | runs 04, 07, sign-off |
-| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 04, 07, sign-off |
-| SLVT share | at most 28 % of cells | aligner 0.3 %, slice 11.6 %, top 0.0 % | runs 04, 07, target check |
-| Utilization | slice 64 % (about 59 % base), aligner 60 % | placed: slice 60.6 %, aligner 59.0 %; routed: slice 66.5 %, aligner 62.4 % (open) | runs 04, 07, floorplan and target checks |
-| Channels between partitions | at most 12 um | 12.0 um | run 07, target check |
-| Partition clock pins at the top | one common insertion target | built to 233 ps at SS; sign-off reads a mean latency of 229 ps (slice) and 218 ps (aligner); pin skew 37.6 ps at SS and 24.7 ps at FF (open) | runs 04, 07, sign-off and target check |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.23 %, slice 0.35 %, top 0.98 % | runs 04, 07, sign-off |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +4.5 ps, slice +5.3 ps, top +84.0 ps; flat: +22.7 ps (+51.5 ps across partition boundaries) | run 10, sign-off and flat timing check |
+| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +3.1 ps, slice +0.9 ps, top +3.0 ps; flat: +5.7 ps (+20.5 ps across boundaries) at FF | run 10 |
+| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 10, sign-off |
+| Scan shift | 100 MHz | met in every level's shift mode at sign-off | run 10, sign-off |
+| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | run 10, sign-off |
+| SLVT share | at most 28 % of cells | aligner 0.3 %, slice 11.6 %, top 0.0 % | run 10, target check |
+| Utilization | slice 64 % (about 59 % base), aligner 60 % | placed: slice 60.6 %, aligner 59.0 %; routed: slice 66.5 %, aligner 62.4 % (open) | runs 10 and 11, floorplan and target checks |
+| Channels between partitions | at most 12 um | 12.0 um | run 10, target check |
+| Partition clock pins at the top | one common insertion target | built to 233 ps at SS; pin skew 4.6 ps at SS and 2.1 ps at FF (bounds 10 and 5 ps) | run 10, target check |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.23 %, slice 0.35 %, top 1.01 % | run 10, sign-off |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
-| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; top fails on M6.W.2 in its power grid and V7.M7.EN.1 (606 markers, open) and on M4.W.3 at the slices' SRAM pins (8,165, open with a 'tool:' row); LVS passes at every level | runs 04, 07, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; the top's only rule is M4.W.3 at the slices' SRAM supply stripes (8,386 markers, open with a 'tool:' row); LVS passes at every level | run 10, sign-off |
 | Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s | top bench, `+test=workload` |
 | Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread | aligner bench, every run |
 | Encoder ready latency | fixed | 24 cycles | both benches |
@@ -59,7 +57,7 @@ sign-off derates by 10 % each way, so it is an estimate in that respect.
 ## Outlines and RTL freeze
 
 The RTL is frozen at commit `b68a425` (the top counter's flags), the last
-change to `rtl/`. No report of runs 03 to 05 called for another RTL change,
+change to `rtl/`. No report of runs 03 to 11 called for another RTL change,
 and coverage runs in CI from this freeze on. The outlines below are those of
 the freeze. Utilization counts cells, taps and macros over the core area
 after routing, as the flow's area report and the target check do. Sign-off
@@ -68,9 +66,9 @@ um2), which gives it 36.3 %.
 
 | Level | Die (um) | Die (um2) | Core (um) | Core (um2) | Utilization, routed | Run |
 |---|---|---|---|---|---|---|
-| courser_aligner | 98 x 115 | 11,270 | 96.876 x 113.670 | 11,012 | 62.4 % (placed 59.0 %) | run 07 |
-| courser_slice | 64.896 x 160 | 10,383 | 63.774 x 158.760 | 10,125 | 66.5 % (placed 60.6 %) | run 04 |
-| courser | 488 x 307 L, less a 368 x 110 notch | 109,336 | 486.918 x 305.910 L, less a 368.010 x 110.160 notch | 108,413 | 49.9 % | run 07 |
+| courser_aligner | 98 x 115 | 11,270 | 96.876 x 113.670 | 11,012 | 62.4 % (placed 59.0 %) | run 10 |
+| courser_slice | 64.896 x 160 | 10,383 | 63.774 x 158.760 | 10,125 | 66.5 % (placed 60.6 %) | run 10 |
+| courser | 488 x 307 L, less a 368 x 110 notch | 109,336 | 486.918 x 305.910 L, less a 368.010 x 110.160 notch | 108,413 | 49.9 % | run 10 |
 
 ## Size
 
@@ -79,11 +77,11 @@ table below gives both. LANES is 4, which gives the slice count nearest its
 estimate (LANES = 2 gives 10,934 cells and LANES = 3 gives 11,397). No logic
 was added or removed to approach an estimate.
 
-| Level | Estimate | Synthesized (runs 04, 07) | Placed and routed (runs 04, 07) |
+| Level | Estimate | Synthesized (run 10) | Placed and routed (run 10) |
 |---|---|---|---|
 | courser_aligner | 55,000 | 33,230 | 41,076 |
 | courser_slice, each of four | 58,000 | 11,705 | 22,881 |
-| courser, own cells | 25,000 | 3,143 | 8,749 |
+| courser, own cells | 25,000 | 3,143 | 8,662 |
 | Whole design | 310,000 | 83,193 | |
 
 ## Building and testing
@@ -107,7 +105,9 @@ each partition) from the committed files. `make signoff` runs the whole
 sign-off of every level, then the own checks that sign-off does not make:
 floorplan and scan, scan shift, reset, flat timing across the hierarchy
 (`make check-flat-timing`) and the design targets on the final layouts
-(`make check-targets`).
+(`make check-targets`). With `SIGNOFF_OPTIONS=--record` it also writes each
+level's sign-off figures to `runs/signoff.csv`. Run 09 took 41 minutes this
+way from a clean clone, at THREADS=5 on a 15-core machine.
 
 The project needs, on the PATH, the `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
