@@ -151,6 +151,15 @@ foreach sram $srams {
 }
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  source $flow_dir/scan.tcl
+  order_chains_by_leaf $scan_chains scan_in scan_out $scan_no_end
+}
+
+# ------------------------------------------------------------------------------
 # Common insertion target
 # ------------------------------------------------------------------------------
 

@@ -318,3 +318,149 @@ proc stitch_scan_chains {count scan_in scan_out no_end} {
   }
   puts "scan: [llength $flops] flops on $count chains, longest $longest"
 }
+
+# ------------------------------------------------------------------------------
+# Order by clock leaf
+# ------------------------------------------------------------------------------
+
+# The first scan pin that a net reaches through buffers and pairs of
+# inverters, which repair may have put on a link and shared with the logic
+proc next_scan_pin {net {inverted 0} {depth 0}} {
+  if {$net eq "NULL" || $depth > 6} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
+      return $iterm
+    }
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set flip [regexp {^(INV|CKINV)} $master]
+      set found [next_scan_pin [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# A net that only its driver holds goes, and so does a buffer left without
+# loads, back to the first net that still has one.
+proc drop_unloaded_net {net} {
+  if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return
+  }
+  set inst [$driver getInst]
+  $driver disconnect
+  odb::dbNet_destroy $net
+  if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$input ne "NULL"} {
+      drop_unloaded_net $input
+    }
+  }
+}
+
+# Once the tree is built, each chain takes its flops leaf by leaf: a leaf's
+# flops follow each other in the order of the stitch, and the leaves in the
+# order that the stitch first meets them. Links between leaves carry the
+# skew between them and need hold cells, and links within a leaf do not.
+proc order_chains_by_leaf {count scan_in scan_out no_end} {
+  set total_before 0
+  set total_after 0
+  set traced 0
+  for {set index 0} {$index < $count} {incr index} {
+    set head [port_net "$scan_in\[$index\]"]
+    set pin [next_scan_pin $head]
+    if {$pin eq ""} {
+      error "scan_in\[$index\] reaches no scan flop"
+    }
+    set head [$pin getNet]
+
+    set links {}
+    while {$pin ne ""} {
+      set inst [$pin getInst]
+      lappend links $inst
+      if {[llength $links] > 100000} {
+        error "chain $index does not end"
+      }
+      set pin [next_scan_pin [[$inst findITerm QN] getNet]]
+    }
+
+    # The chain's end: the input of the buffer that drives scan_out, or the
+    # port itself
+    set bterm [[ord::get_db_block] findBTerm "$scan_out\[$index\]"]
+    set tail $bterm
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set tail [[$driver getInst] findITerm A]
+    }
+    incr traced [llength $links]
+
+    set leaves [dict create]
+    foreach inst $links {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    foreach members [dict values $leaves] {
+      lappend order {*}$members
+    }
+    if {[llength $order] > 1 && [matches_any [[lindex $order end] getName] $no_end]} {
+      set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    }
+
+    set crossings_before 0
+    set crossings_after 0
+    for {set link 1} {$link < [llength $links]} {incr link} {
+      foreach list {links order} name {crossings_before crossings_after} {
+        set this [[[[lindex [set $list] $link] findITerm CLK] getNet] getName]
+        set that [[[[lindex [set $list] $link-1] findITerm CLK] getNet] getName]
+        if {$this ne $that} {
+          incr $name
+        }
+      }
+    }
+    incr total_before $crossings_before
+    incr total_after $crossings_after
+
+    set previous $head
+    set dropped {}
+    foreach inst $order {
+      set input [$inst findITerm SI]
+      set net [$input getNet]
+      if {$net ne $previous} {
+        $input disconnect
+        $input connect $previous
+        lappend dropped $net
+      }
+      set previous [[$inst findITerm QN] getNet]
+    }
+    if {[$tail getNet] ne $previous} {
+      set net [$tail getNet]
+      $tail disconnect
+      $tail connect $previous
+      lappend dropped $net
+    }
+    foreach net $dropped {
+      if {$net ne "NULL"} {
+        drop_unloaded_net $net
+      }
+    }
+    puts [format "scan: chain %2d  %5d flops, %4d links between leaves, %4d before" \
+      $index [llength $order] $crossings_after $crossings_before]
+  }
+  if {$traced != [llength [scan_flops]]} {
+    error "$traced flops traced on the chains, of [llength [scan_flops]]"
+  }
+  puts "scan: $total_after links between leaves, $total_before before"
+}

@@ -28,6 +28,7 @@ set notch_top           98.0
 
 set scan_exclude        {}
 set scan_no_end         {}
+set scan_leaf_order     1
 
 # ------------------------------------------------------------------------------
 # Power grid

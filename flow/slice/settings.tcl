@@ -33,6 +33,7 @@ set sram_gap            0.5
 
 set scan_exclude        {}
 set scan_no_end         {}
+set scan_leaf_order     1
 
 # ------------------------------------------------------------------------------
 # Power grid
