@@ -60,10 +60,10 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
 # Each round repairs on the extracted wires, routes the changed nets again and
 # extracts anew. Setup repair only sizes cells, because new buffers in the
 # top's strip above the slices left the incremental route with shorts. Hold
-# repair pads only the ends that miss, because padding the narrow ones took
+# repair pads only the ends under its margin, because padding the others took
 # the setup slack of the partition inputs.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  if {[worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin} {
     break
   }
   global_route -start_incremental

@@ -113,8 +113,10 @@ set routing_adjustment  0.25
 set route_hold_margin   2
 set route_hold_options  -hold_missed_only
 
-# The repair on the extracted routes
-set eco_hold_margin     2
+# The repair on the extracted routes. Sign-off read hold at FF 2.9 ps below
+# this repair on a scan input (run 12: -1.7 ps from scan_in[2] to the first
+# flop of its chain, +1.2 ps here), so ends are padded to 5 ps.
+set eco_hold_margin     5
 set eco_repair_design   1
 set eco_rounds          2
 set eco_setup_margin    3
