@@ -105,9 +105,9 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        buffer is sized toward the pins' mean arrival at SS and FF. No
        separate trunk was built for the spine registers.
      - Flat timing check at SS and FF in both modes (run 03: +7.1 ps of hold
-       at FF, +26.3 ps on paths across partition boundaries; run 10: +20.5
-       ps across the boundaries). Target check on the pins (run 10: 4.6 ps
-       at SS, 2.1 ps at FF).
+       at FF, +26.3 ps on paths across partition boundaries; run 13: +15.3
+       ps across the boundaries). Target check on the pins (run 13: 8.9 ps
+       at SS, 3.5 ps at FF).
    * - C1
      - A fabric reset of one fab_clk edge while a read to u_slice3 is on the
        ring, followed at once by a write: the old acknowledge completes the

@@ -262,3 +262,57 @@ standard cell area without fill, decap and taps.
      - 0
      - 0 (1,135 on notch edges)
      - 1,096
+   * - 12
+     - aligner
+     - final, signed off
+     - +5.1 (sign-off +5.8)
+     - 0
+     - +5.9 (sign-off +6.0)
+     - 0
+     - 0
+     - 6,766
+   * - 12
+     - slice
+     - final, signed off
+     - +3.5 (sign-off +6.8)
+     - 0
+     - +2.0 (sign-off +0.6)
+     - 0
+     - 0
+     - 3,287
+   * - 12
+     - courser
+     - final, sign-off failed (hold)
+     - +48.7 (sign-off +80.3)
+     - 0
+     - +1.2 (sign-off -1.7)
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,092
+   * - 13
+     - aligner
+     - final, signed off (as run 12)
+     - +5.1 (sign-off +5.8)
+     - 0
+     - +5.9 (sign-off +6.0)
+     - 0
+     - 0
+     - 6,766
+   * - 13
+     - slice
+     - final, signed off (as run 12)
+     - +3.5 (sign-off +6.8)
+     - 0
+     - +2.0 (sign-off +0.6)
+     - 0
+     - 0
+     - 3,287
+   * - 13
+     - courser
+     - final, sign-off open (M4.W.3)
+     - +48.7 (sign-off +80.3)
+     - 0
+     - +5.2 (sign-off +5.1)
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,092

@@ -12,10 +12,10 @@ instance slice placed four times, with 16 SRAM macros in all.
 
 ![Routed top level](doc/images/courser.png)
 
-The picture shows the routed top of run 10 with the five partitions as their
+The picture shows the routed top of run 13 with the five partitions as their
 abstracts, drawn by `make picture` from the routed DEF.
 
-**The top level is not signed off.** The last `make signoff`, run 10 from a
+**The top level is not signed off.** The last `make signoff`, run 13 from a
 clean clone of the repository, gave SIGNOFF PASS for the aligner and the
 slice and SIGNOFF OPEN for the top. The top passed 28 of its 29 checks,
 timing, power, IR drop, LVS and the levels check among them. Its DRC finds
@@ -37,18 +37,18 @@ sign-off derates by 10 % each way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +4.5 ps, slice +5.3 ps, top +84.0 ps; flat: +22.7 ps (+51.5 ps across partition boundaries) | run 10, sign-off and flat timing check |
-| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +3.1 ps, slice +0.9 ps, top +3.0 ps; flat: +5.7 ps (+20.5 ps across boundaries) at FF | run 10 |
-| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 10, sign-off |
-| Scan shift | 100 MHz | met in every level's shift mode at sign-off | run 10, sign-off |
-| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | run 10, sign-off |
-| SLVT share | at most 28 % of cells | aligner 0.3 %, slice 11.6 %, top 0.0 % | run 10, target check |
-| Utilization | slice 64 % (about 59 % base), aligner 60 % | placed: slice 60.6 %, aligner 59.0 %; routed: slice 66.5 %, aligner 62.4 % (open) | runs 10 and 11, floorplan and target checks |
-| Channels between partitions | at most 12 um | 12.0 um | run 10, target check |
-| Partition clock pins at the top | one common insertion target | built to 233 ps at SS; pin skew 4.6 ps at SS and 2.1 ps at FF (bounds 10 and 5 ps) | run 10, target check |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.23 %, slice 0.35 %, top 1.01 % | run 10, sign-off |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +5.8 ps, slice +6.8 ps, top +80.3 ps; flat: +28.7 ps (+48.4 ps across partition boundaries) | run 13, sign-off and flat timing check |
+| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +6.0 ps, slice +0.6 ps, top +5.1 ps; flat: +5.4 ps (+15.3 ps across boundaries) at FF | run 13 |
+| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 13, sign-off |
+| Scan shift | 100 MHz | met in every level's shift mode at sign-off | run 13, sign-off |
+| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | run 13, sign-off |
+| SLVT share | at most 28 % of cells | aligner 0.3 %, slice 10.3 %, top 0.1 % | run 13, target check |
+| Utilization | slice 64 % (about 59 % base), aligner 60 % | placed: slice 60.6 %, aligner 59.0 %; routed: slice 64.9 %, aligner 61.8 % (open) | runs 11 to 13, floorplan and target checks |
+| Channels between partitions | at most 12 um | 12.0 um | run 13, target check |
+| Partition clock pins at the top | one common insertion target | built to 233 ps at SS; pin skew 8.9 ps at SS and 3.5 ps at FF (bounds 10 and 5 ps) | run 13, target check |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.24 %, slice 0.35 %, top 1.13 % | run 13, sign-off |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
-| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; the top's only rule is M4.W.3 at the slices' SRAM supply stripes (8,386 markers, open with a 'tool:' row); LVS passes at every level | run 10, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; the top's only rule is M4.W.3 at the slices' SRAM supply stripes (8,386 markers, open with a 'tool:' row); LVS passes at every level | run 13, sign-off |
 | Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s | top bench, `+test=workload` |
 | Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread | aligner bench, every run |
 | Encoder ready latency | fixed | 24 cycles | both benches |
@@ -57,7 +57,7 @@ sign-off derates by 10 % each way, so it is an estimate in that respect.
 ## Outlines and RTL freeze
 
 The RTL is frozen at commit `b68a425` (the top counter's flags), the last
-change to `rtl/`. No report of runs 03 to 11 called for another RTL change,
+change to `rtl/`. No report of runs 03 to 13 called for another RTL change,
 and coverage runs in CI from this freeze on. The outlines below are those of
 the freeze. Utilization counts cells, taps and macros over the core area
 after routing, as the flow's area report and the target check do. Sign-off
@@ -66,9 +66,9 @@ um2), which gives it 36.3 %.
 
 | Level | Die (um) | Die (um2) | Core (um) | Core (um2) | Utilization, routed | Run |
 |---|---|---|---|---|---|---|
-| courser_aligner | 98 x 115 | 11,270 | 96.876 x 113.670 | 11,012 | 62.4 % (placed 59.0 %) | run 10 |
-| courser_slice | 64.896 x 160 | 10,383 | 63.774 x 158.760 | 10,125 | 66.5 % (placed 60.6 %) | run 10 |
-| courser | 488 x 307 L, less a 368 x 110 notch | 109,336 | 486.918 x 305.910 L, less a 368.010 x 110.160 notch | 108,413 | 49.9 % | run 10 |
+| courser_aligner | 98 x 115 | 11,270 | 96.876 x 113.670 | 11,012 | 61.8 % (placed 59.0 %) | run 13 |
+| courser_slice | 64.896 x 160 | 10,383 | 63.774 x 158.760 | 10,125 | 64.9 % (placed 60.6 %) | run 13 |
+| courser | 488 x 307 L, less a 368 x 110 notch | 109,336 | 486.918 x 305.910 L, less a 368.010 x 110.160 notch | 108,413 | 49.9 % | run 13 |
 
 ## Size
 
@@ -77,11 +77,11 @@ table below gives both. LANES is 4, which gives the slice count nearest its
 estimate (LANES = 2 gives 10,934 cells and LANES = 3 gives 11,397). No logic
 was added or removed to approach an estimate.
 
-| Level | Estimate | Synthesized (run 10) | Placed and routed (run 10) |
+| Level | Estimate | Synthesized (run 13) | Placed and routed (run 13) |
 |---|---|---|---|
-| courser_aligner | 55,000 | 33,230 | 41,076 |
-| courser_slice, each of four | 58,000 | 11,705 | 22,881 |
-| courser, own cells | 25,000 | 3,143 | 8,662 |
+| courser_aligner | 55,000 | 33,230 | 39,893 |
+| courser_slice, each of four | 58,000 | 11,705 | 21,012 |
+| courser, own cells | 25,000 | 3,143 | 8,733 |
 | Whole design | 310,000 | 83,193 | |
 
 ## Building and testing
