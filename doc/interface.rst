@@ -508,6 +508,31 @@ Offset    Name            Type  Reset        Function
 MARKER_PERIOD is read at each marker slot 0, so a value written before the
 first receive block arrives applies from the start.
 
+The final revision adds the test pattern registers below to each slice
+(section 9). In the base revision these offsets are registers that the node
+does not have, and an access to them ends with ERROR, which is how software
+tells the two revisions apart. The ID register is the same in both.
+
+========  =================  ====  =====  ===========================================
+Offset    Name               Type  Reset  Function
+========  =================  ====  =====  ===========================================
+0x1C      PRBS_SELECT        RW    0      Bit 0 receive generator, bit 1 receive
+                                          checker, bit 4 transmit generator, bit 5
+                                          transmit checker (1 = enabled)
+0x20      PRBS_STATUS        RO    0      Bit 0 receive checker locked, bit 4
+                                          transmit checker locked
+0x24      RX_PRBS_ERRORS     CNT   0      Bit errors seen by the receive checker
+                                          while locked
+0x28      RX_PRBS_LOCK_LOSS  CNT   0      Losses of lock of the receive checker
+0x2C      TX_PRBS_ERRORS     CNT   0      Bit errors seen by the transmit checker
+                                          while locked
+0x30      TX_PRBS_LOCK_LOSS  CNT   0      Losses of lock of the transmit checker
+========  =================  ====  =====  ===========================================
+
+The error counters count up to 256 bit errors in a cycle. They follow the
+counter rules above, so a clearing write in a cycle that counts errors leaves
+that cycle's count.
+
 8. Register ring
 ================
 
@@ -538,3 +563,115 @@ ring_rsp_out. It passes any other request on with hop one lower, and passes
 responses from farther nodes on unchanged. Each node adds a fixed number of
 cycles, two on each way. The order of the nodes is the top, the aligner,
 then u_slice0 to u_slice3.
+
+9. PRBS31 test pattern
+======================
+
+The final revision has, in each slice and for each direction, a PRBS31
+generator and checker on the 257b instance stream. They serve a field test
+of the link between two switch ports, or of one port looped back, without
+traffic from the shim. The base revision has neither. With every generator
+and checker disabled, the final revision behaves as the base revision, cycle
+for cycle, at every port.
+
+9.1 Pattern
+-----------
+
+The pattern is the PRBS31 sequence of the polynomial x^31 + x^28 + 1, not
+inverted:
+
+    b(n) = b(n-31) xor b(n-28)    for n >= 31
+
+The seed is b(0) to b(30) all ones, so the sequence starts with 31 ones
+followed by 28 zeros, and b(59) = 1.
+
+The pattern fills the 256 payload bits of all-data 257b blocks (section 3.2).
+Block k of the pattern has bit 0 = 1 and carries b(256k + m - 1) in bit m,
+for m = 1 to 256, so that the pattern is in line order within each block and
+across blocks. Through reverse transcoding, 66b block j of pattern block k
+carries b(256k + 64j) to b(256k + 64j + 63) in payload bits 0 to 63.
+
+9.2 Where the pattern applies
+-----------------------------
+
+Only data slots of the instance stream take part. A marker slot (am high)
+passes unchanged, is not replaced by a generator, is not checked and does not
+advance a generator or checker. Every other block is a data slot, whatever
+its header.
+
+==========  ==========================================================================
+Unit        Action
+==========  ==========================================================================
+Receive     Replaces each data slot sent on shim_rx{i} by the next pattern block.
+generator   The pattern advances one block for each data slot that the shim takes.
+Receive     Checks the data slots that the slice would send on shim_rx{i} with its
+checker     receive generator disabled, in the order in which the shim takes them.
+Transmit    Replaces each data slot taken from shim_tx{i} by the next pattern block
+generator   before the slice reverse-transcodes it toward the aligner.
+Transmit    Checks the data slots taken from shim_tx{i}, in the order taken.
+checker
+==========  ==========================================================================
+
+A receive generator thus sends the pattern to the shim whatever the line
+carries, and a transmit generator sends it toward the line at the rate at
+which the shim delivers blocks. Generator and checker of one direction are
+independent, so the receive checker also sees the line's pattern while the
+receive generator replaces it toward the shim. The slice's counters of shim
+blocks, overflow and underflow count as in the base revision.
+
+9.3 Generator
+-------------
+
+A generator that is enabled starts at pattern block 0 with the seed. Each
+data slot is either replaced whole or passed whole. After a write that
+enables a generator, at most two data slots that the slice had already
+prepared may still pass unchanged, and every later data slot is replaced, in
+pattern order from block 0. After a write that disables it, at most two data
+slots may still carry the pattern, and every later data slot passes
+unchanged. Enabling it again starts again from block 0. Core reset disables
+it.
+
+9.4 Checker
+-----------
+
+The checker keeps a 31-bit reference and compares the 256 payload bits of
+each checked block with the 256 pattern bits that follow the reference. The
+header bit is not compared.
+
+While unlocked, the checker loads its reference from each checked block, as
+that block's last 31 payload bits (bits 256:226, in line order). A block
+whose last 31 payload bits are all zero is never loaded from, so a stream of
+zero payloads never locks it. The checker locks on a checked block whose
+payload equals exactly the 256 pattern bits that follow the reference loaded
+from the checked block before it. It therefore locks on the second block of
+any correct pattern stream, at any phase of the pattern.
+
+While locked, the reference runs free. It advances by 256 bits for each
+checked block and is never loaded from the received bits, so a line bit
+error is counted once. The number of payload bits that differ from the
+reference, 0 to 256, is added to the error counter for each checked block
+after the one that locked it.
+
+A checked block with 32 or more bit errors fails. The checker loses lock at
+the fourth failing block in a row, whose errors are still counted, and the
+lock-loss counter then counts one. It is unlocked from the next checked block
+on and counts no errors until it locks again. Because the loss is decided
+from counted errors, up to two checked blocks after the loss may still be
+compared with the free-running reference. A correct pattern stream therefore
+locks it again within the fourth checked block after the loss.
+
+A checker that is enabled starts unlocked. Disabling it unlocks it at once,
+counts no loss of lock and leaves its counters as they are. Core reset
+unlocks it and clears its counters.
+
+9.5 Field test
+--------------
+
+A test of one direction of a link enables the transmit generator of a slice
+at one end and the receive checker of the same instance at the other, waits
+for PRBS_STATUS to show lock, clears RX_PRBS_ERRORS and reads it at the end
+of the test interval. The bit error ratio is that count over 256 times the
+number of data slots received in the interval (RX_SHIM_BLOCKS, when the shim
+takes every block). A loss of lock during the interval, seen in
+RX_PRBS_LOCK_LOSS, means the count is not valid. The receive generator with
+the transmit checker tests the shim's path the same way.

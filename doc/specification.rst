@@ -220,3 +220,26 @@ Scan chains              about 850 flip-flops or fewer in the base
 
 The IR-drop limit is split because the drops of the levels add. IR analysis
 takes 7 mW for each 64x256 SRAM and 1.5 mW for each 64x21.
+
+7. Final revision
+=================
+
+The final revision adds a PRBS31 generator and checker for each direction to
+every slice, on its 257b instance stream, with their registers on the slice's
+ring node. The pattern, the registers and the checker's lock rules are given
+in section 9 of the Courser-FXT Interface Specification. One RTL tree builds
+both revisions: the parameter REVISION of courser and courser_slice is 0 for
+the base and 1 for the final, and the base revision has no test pattern logic.
+The final adds no port, and the aligner is the same in both.
+
+On receive, the generator and checker stand at the output of the slice's
+transcoder, ahead of the shim's skid register. On transmit, they stand at the
+shim input register, ahead of the reverse transcoder. Each unit handles at
+most one 257b block a cycle. A generator keeps a 31-bit state and makes the
+next 256 pattern bits from it in one cycle. A checker compares the block with
+the 256 bits that follow its reference in the cycle that it takes it, and adds
+the number of differing bits to its counter in the next cycle, through a
+pipelined population count.
+
+The final's flip-flops join the slice's twelve scan chains. The outlines, the
+macro placement and every pin of the base revision are kept.
