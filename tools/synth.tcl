@@ -17,10 +17,11 @@ set options [dict create \
   -rc       {} \
   -threads  4 \
   -param    {} \
+  -define   {} \
   -blackbox {} \
   -reset    {} \
 ]
-set repeated {-param -blackbox -reset}
+set repeated {-param -define -blackbox -reset}
 
 foreach {name value} $argv {
   if {![dict exists $options $name]} {
@@ -91,6 +92,9 @@ close $list_file
 set read_options [list -top $top]
 foreach parameter [dict get $options -param] {
   lappend read_options -parameter $parameter
+}
+foreach macro [dict get $options -define] {
+  lappend read_options -define $macro
 }
 foreach module [dict get $options -blackbox] {
   lappend read_options -blackbox $module
@@ -224,6 +228,7 @@ close $results_file
 set report [open $out_dir/counts.rpt w]
 puts $report [format "%-24s %s" design $top]
 puts $report [format "%-24s %s" parameters [join [dict get $options -param] " "]]
+puts $report [format "%-24s %s" defines [join [dict get $options -define] " "]]
 puts $report [format "%-24s %s" estimated_slack_ps $estimated_slack]
 puts $report [format "%-24s %.1f" ideal_slack_ps [worst_slack -max]]
 puts $report [format "%-24s %.1f" ideal_negative_ps [total_negative_slack -max]]
