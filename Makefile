@@ -11,7 +11,16 @@ SHELL       := /bin/bash
 .SECONDEXPANSION:
 .SUFFIXES:
 
+# REVISION=final builds the final revision (the PRBS31 drop) in build/final.
+# Its aligner is the base revision's, reached through a link.
+REVISION   ?= base
+ifeq ($(REVISION),final)
+BUILD      := build/final
+else ifeq ($(REVISION),base)
 BUILD      := build
+else
+$(error REVISION is base or final, not $(REVISION))
+endif
 LEVELS     := aligner slice courser
 PARTITIONS := aligner slice
 STAGES     := floorplan place cts route eco final
@@ -47,6 +56,14 @@ clocks_courser := core_clk fab_clk
 # The top reads the partition sources only for their ports.
 blackboxes_courser := courser_aligner courser_slice
 
+# Macros that select the revision
+defines_slice   := $(if $(filter final,$(REVISION)),COURSER_FINAL)
+defines_courser := $(defines_slice)
+
+ifeq ($(REVISION),final)
+$(shell mkdir -p $(BUILD) && ln -sfn ../aligner $(BUILD)/aligner)
+endif
+
 # Packages go first, because the sources form one compilation unit.
 sources = $(sort $(wildcard $(addsuffix /*_pkg.sv,$(rtl_$(1))))) \
           $(sort $(filter-out %_pkg.sv,$(wildcard $(addsuffix /*.sv,$(rtl_$(1))))))
@@ -73,13 +90,15 @@ flow_level   = $(wildcard $(FLOW)/$(1)/*)
 # A stage runs when build/LEVEL/STAGE.inputs is newer than its result. The
 # stamp holds the tool version, the settings and a SHA-256 of each input, and
 # is rewritten only when that text changes, so a touched file redoes nothing.
+# Paths under the build folder are written from it, so the final revision
+# finds the base aligner's stamps current through its link.
 
 quote = '$(subst ','\'',$(1))'
 
 # write_stamp FILE, VERSION COMMAND, SETTINGS, INPUT FILES
 define write_stamp
 @mkdir -p $(dir $(1))
-@{ $(2) 2>&1; printf '%s\n' $(call quote,$(3)); sha256sum /dev/null $(4); } > $(1).new
+@{ $(2) 2>&1; printf '%s\n' $(call quote,$(3)); sha256sum /dev/null $(4) | sed 's|$(BUILD)/|BUILD/|'; } > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1) changed"; fi
 endef
 
@@ -91,7 +110,8 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 synth_words = $(foreach reset,$(resets_$(1)),-reset $(reset)) \
-              $(foreach module,$(blackboxes_$(1)),-blackbox $(module))
+              $(foreach module,$(blackboxes_$(1)),-blackbox $(module)) \
+              $(foreach macro,$(defines_$(1)),-define $(macro))
 
 $(BUILD)/%/synth.inputs: $$(call sources,$$*) $$(call flow_sdc,$$*) $(sdc_common) $(SYNTH_SCRIPT) FORCE
 	$(call write_stamp,$@,$(SYNTH_VERSION),$(SYNTH_SCRIPT) $(SYNTH_OPTIONS) $(top_$*) $(call synth_words,$*) $(call sources,$*),$(filter-out FORCE,$^))
