@@ -98,8 +98,8 @@ pnr_run = LEVEL=$(1) $(PNR) -log $(3) $(2)
 # Simulation
 # ------------------------------------------------------------------------------
 
-# sim_run SOURCES, TOP, SEED
-sim_run = $(SIM) --timescale 1ns/1ps $(1) --top $(2) --seed $(3)
+# sim_run SOURCES, TOP, SEED, with the macros of SIM_DEFINES
+sim_run = $(SIM) --timescale 1ns/1ps $(foreach macro,$(SIM_DEFINES),-D $(macro)) $(1) --top $(2) --seed $(3)
 
 # ------------------------------------------------------------------------------
 # Equivalence
