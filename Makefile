@@ -59,6 +59,7 @@ blackboxes_courser := courser_aligner courser_slice
 # Macros that select the revision
 defines_slice   := $(if $(filter final,$(REVISION)),COURSER_FINAL)
 defines_courser := $(defines_slice)
+SIM_DEFINES     := $(defines_slice)
 
 ifeq ($(REVISION),final)
 $(shell mkdir -p $(BUILD) && ln -sfn ../aligner $(BUILD)/aligner)
