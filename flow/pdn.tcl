@@ -43,7 +43,7 @@ if {$level ne "courser"} {
       -halo [expr {$macro_halo / 2}]
     add_pdn_stripe -grid sram -layer M5 -width $pdn_sram_m5_width -spacing $pdn_m5_spacing \
       -pitch $pdn_sram_m5_pitch -offset $pdn_sram_m5_offset
-    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M4 M5} -max_rows 1
     add_pdn_connect -grid sram -layers {M5 M6}
   }
 }
@@ -85,3 +85,55 @@ if {$level eq "courser"} {
 }
 
 pdngen
+
+# ------------------------------------------------------------------------------
+# SRAM supply landings
+# ------------------------------------------------------------------------------
+
+# The SRAM supply bars are 96 nm tall, an even multiple of the M4 width, and
+# a generated M4-M5 via fills the bar's height, which the deck forbids for a
+# drawn shape. Each landing therefore takes a via of its own, one row of cuts
+# with a 72 nm pad inside the bar.
+proc narrow_sram_landings {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bar [expr {round(0.096 * $dbu)}]
+  set pad [expr {round(0.072 * $dbu)}]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  set landings {}
+  foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [$via getBottomLayer] ne $m4 || [$sbox yMax] - [$sbox yMin] != $bar} {
+          continue
+        }
+        lappend landings [list $swire $sbox $via]
+      }
+    }
+  }
+  set narrow {}
+  foreach landing $landings {
+    lassign $landing swire sbox via
+    if {![dict exists $narrow $via]} {
+      set params [$via getViaParams]
+      set cut [$params getYCutSize]
+      $params setYBottomEnclosure [expr {($pad - $cut) / 2}]
+      set new [odb::dbVia_create $block sram_landing[dict size $narrow]]
+      $new setViaParams $params
+      $new setViaGenerateRule [$via getViaGenerateRule]
+      dict set narrow $via $new
+    }
+    lassign [$sbox getViaXY] x y
+    odb::dbSBox_create $swire [dict get $narrow $via] $x $y [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+  }
+  if {[llength $landings] == 0} {
+    error "no SRAM supply landing found on the M4 bars"
+  }
+  puts "SRAM supply landings narrowed: [llength $landings]"
+}
+
+if {$level ne "courser" && [llength [instances_of fakeram7_64x256]] + [llength [instances_of fakeram7_64x21]] > 0} {
+  narrow_sram_landings
+}
