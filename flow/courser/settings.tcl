@@ -12,19 +12,24 @@ set planned_utilization 0.60
 # ------------------------------------------------------------------------------
 
 # An L: the bounding box less the FEC block's notch at the lower left. The
-# core follows it on the row and site grid.
-set notch_width         368.0
+# core follows it on the row and site grid. u_slice3 stands 8 um from the left
+# edge and the slices follow every slice width plus a 12 um channel. The
+# aligner stands 12 um right of the notch and 28.8 um right of u_slice0's left
+# edge, and the top logic region takes the 72 um right of u_slice0. The
+# outline is the first plan's shifted left by the 112.32 um that the measured
+# slices left empty, a multiple of both the site and the M5 pitch.
+set notch_width         255.680
 set notch_height        110.0
-set die_area            {368.000 0.000 488.000 0.000 488.000 307.000 0.000 307.000 0.000 110.000 368.000 110.000}
-set core_area           {368.550 0.540 487.458 0.540 487.458 306.450 0.540 306.450 0.540 110.700 368.550 110.700}
+set die_area            {255.680 0.000 375.680 0.000 375.680 307.000 0.000 307.000 0.000 110.000 255.680 110.000}
+set core_area           {256.230 0.540 375.138 0.540 375.138 306.450 0.540 306.450 0.540 110.700 256.230 110.700}
 set macro_halo          2.0
 set tap_distance        25
 set row_min_height      0.0
 
 # Lower left corners of the partitions. x is a multiple of 0.144 um and y of
 # 0.192 um, so that their M3 to M6 pins fall on the top's tracks.
-set aligner_origin      {379.872 12.096}
-set slice_origins       {351.072 139.008  274.176 139.008  197.280 139.008  120.384 139.008}
+set aligner_origin      {267.552 12.096}
+set slice_origins       {238.752 139.008  161.856 139.008  84.960 139.008  8.064 139.008}
 
 # Channels beside the slices' pins hold no rows, so that the wires between
 # facing pins run straight.
@@ -73,7 +78,7 @@ set pin_layers_vertical   {M3 M5}
 set encoder_pin_steps     {M5 2 M3 2}
 
 # The encoder pins take the end of the notch's top edge next to the aligner.
-set encoder_pins_from   250.0
+set encoder_pins_from   137.680
 
 # ------------------------------------------------------------------------------
 # Placement
