@@ -15,17 +15,18 @@ instance slice placed four times, with 16 SRAM macros in all.
 The picture shows the routed top of run 13 with the five partitions as their
 abstracts, drawn by `make picture` from the routed DEF.
 
-**The top level is not signed off.** The last `make signoff`, run 13 from a
-clean clone of the repository, gave SIGNOFF PASS for the aligner and the
-slice and SIGNOFF OPEN for the top. The top passed 28 of its 29 checks,
-timing, power, IR drop, LVS and the levels check among them. Its DRC finds
-one rule that stock blocks do not break, M4.W.3 (8,386 markers), on M4 via
-pads of the slices' own grids that lie on their SRAMs' 96 nm M4 supply
-stripes. The slice's own run counts the same shapes among the rules that
-stock blocks break and passes, so that row in `signoff/pending` starts with
-'tool:', and the slice's passing run stands in for it. The project's own
-checks passed but for the routed utilization of the two partitions, which
-stands open with its figures. `runs/` records the deciding runs.
+**The top level is not signed off.** Run 13, the last whole `make signoff`,
+gave SIGNOFF PASS for the aligner and the slice and SIGNOFF OPEN for the top
+on DRC rule M4.W.3 alone. Since then the slice's SRAM supply landings take a
+72 nm M4 pad inside the 96 nm bars, and `signoff run --only drc,lvs` passed
+on the slice and on the top with it. The top outline was derived again from
+the measured slices: a 375.68 x 307 um bounding box (115,334 um2) less a
+255.68 x 110 um notch (24 % of the box), with u_slice3 8 um from the left
+edge. That outline passed the floorplan check and the routed gate (setup
++48.0 ps at SS, hold +5.2 ps at FF in the flow's own report), but no whole
+sign-off has run on it yet, so the tables below still give run 13 and its
+outline. The routed utilization of the two partitions stays open, and the
+final revision (the PRBS31 drop) is specified but not yet built.
 
 ## Targets and results
 
