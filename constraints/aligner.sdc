@@ -29,9 +29,9 @@ set decoder_inputs  [get_ports dec_*]
 set encoder_inputs  [get_ports enc_ready]
 set encoder_outputs [get_ports {enc_valid enc_data* enc_am*}]
 set_input_delay  {*}$core -max 350             $decoder_inputs
-set_input_delay  {*}$core -min $hop_input_min  $decoder_inputs
+set_input_delay  {*}$core -min $port_input_min $decoder_inputs
 set_input_delay  {*}$core -max 440             $encoder_inputs
-set_input_delay  {*}$core -min $hop_input_min  $encoder_inputs
+set_input_delay  {*}$core -min $port_input_min $encoder_inputs
 set_output_delay {*}$core -max 440             $encoder_outputs
 set_output_delay {*}$core -min $port_output_min $encoder_outputs
 
@@ -41,8 +41,8 @@ set_output_delay {*}$core -min $port_output_min $encoder_outputs
 
 set hop_inputs  [get_ports {spine_tx_in* spine_tx_count_in* ring_req_in* ring_rsp_in* rst_n}]
 set hop_outputs [get_ports {spine_rx_out* spine_req_out* ring_req_out* ring_rsp_out*}]
-set_input_delay  {*}$core -max $hop_input_max  $hop_inputs
-set_input_delay  {*}$core -min $hop_input_min  $hop_inputs
+set_input_delay  {*}$core -max $hop_input_max     $hop_inputs
+set_input_delay  {*}$core -min $aligner_input_min $hop_inputs
 set_output_delay {*}$core -max $hop_output_max $hop_outputs
 set_output_delay {*}$core -min $hop_output_min $hop_outputs
 

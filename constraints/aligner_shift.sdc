@@ -26,3 +26,7 @@ set_input_delay  {*}$core -max $tester_share   [all_inputs -no_clocks]
 set_input_delay  {*}$core -min $hop_input_min  [all_inputs -no_clocks]
 set_output_delay {*}$core -max $tester_share   [all_outputs]
 set_output_delay {*}$core -min $hop_output_min [all_outputs]
+
+# The hops into the aligner are repaired by their senders in this mode too.
+set sent_inputs [get_ports {spine_tx_in* spine_tx_count_in* ring_req_in* ring_rsp_in* rst_n}]
+set_input_delay  {*}$core -min $aligner_input_min $sent_inputs

@@ -32,7 +32,7 @@ set core [at_mean_arrival core_clk]
 set shim_inputs  [get_ports {shim_rx_ready shim_tx_valid shim_tx_data* shim_tx_am}]
 set shim_outputs [get_ports {shim_rx_valid shim_rx_data* shim_rx_am shim_tx_ready}]
 set_input_delay  {*}$core -max 420             $shim_inputs
-set_input_delay  {*}$core -min $hop_input_min  $shim_inputs
+set_input_delay  {*}$core -min $port_input_min $shim_inputs
 set_output_delay {*}$core -max 420             $shim_outputs
 set_output_delay {*}$core -min $port_output_min $shim_outputs
 
@@ -41,11 +41,14 @@ set_output_delay {*}$core -min $port_output_min $shim_outputs
 # ==============================================================================
 
 set hop_inputs  [get_ports {chain_*_in* ring_req_in* ring_rsp_in* rst_n}]
-set hop_outputs [get_ports {chain_*_out* ring_req_out* ring_rsp_out*}]
-set_input_delay  {*}$core -max $hop_input_max  $hop_inputs
-set_input_delay  {*}$core -min $hop_input_min  $hop_inputs
-set_output_delay {*}$core -max $hop_output_max $hop_outputs
-set_output_delay {*}$core -min $hop_output_min $hop_outputs
+set hop_outputs [get_ports {chain_*_out* ring_req_out*}]
+set ring_responses [get_ports ring_rsp_out*]
+set_input_delay  {*}$core -max $hop_input_max     $hop_inputs
+set_input_delay  {*}$core -min $hop_input_min     $hop_inputs
+set_output_delay {*}$core -max $hop_output_max    $hop_outputs
+set_output_delay {*}$core -min $hop_output_min    $hop_outputs
+set_output_delay {*}$core -max $hop_output_max    $ring_responses
+set_output_delay {*}$core -min $ring_response_min $ring_responses
 
 # ==============================================================================
 # Test

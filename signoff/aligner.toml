@@ -42,21 +42,27 @@ output_ns = [ 0.000, 0.440]
 [[timing.port]]
 name      = ["spine_*", "ring_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.3842]
+input_ns  = [ 0.030, 0.3842]
 output_ns = [ 0.000, 0.4342]
 
 # Scan ports carry no functional data and take the tester's share.
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.1773]
+input_ns  = [-0.015, 0.1773]
 output_ns = [ 0.000, 0.1773]
 
+# The hops into the aligner keep their senders' repair while shifting.
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [-0.4, 25.0]
+input_pct  = [ 0.3, 25.0]
 output_pct = [ 0.0, 25.0]
+
+[[timing.port]]
+name      = ["dec_*", "enc_*", "scan_*", "test_mode"]
+modes     = ["shift"]
+input_pct = [-0.15, 25.0]
 
 [[timing.port]]
 name    = ["*"]

@@ -36,20 +36,20 @@ output_ns = [ 0.000, 0.420]
 [[timing.port]]
 name      = ["chain_*", "ring_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.3842]
+input_ns  = [-0.015, 0.3842]
 output_ns = [ 0.000, 0.4342]
 
 # Scan ports carry no functional data and take the tester's share.
 [[timing.port]]
 name      = ["scan_*", "test_mode"]
 modes     = ["func"]
-input_ns  = [-0.040, 0.1773]
+input_ns  = [-0.015, 0.1773]
 output_ns = [ 0.000, 0.1773]
 
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [-0.4, 25.0]
+input_pct  = [-0.15, 25.0]
 output_pct = [ 0.0, 25.0]
 
 [[timing.port]]
