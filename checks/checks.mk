@@ -28,3 +28,19 @@ $(addprefix check-floorplan-,$(LEVELS)): check-floorplan-%: $(BUILD)/%/2_place.o
 	  exit $$status
 
 ci-flow: check-floorplan
+
+# ------------------------------------------------------------------------------
+# Hold buffers by boundary
+# ------------------------------------------------------------------------------
+
+# A report, not a check: the hold buffers of each routed level counted by the
+# port whose path they pad.
+hold_cells_log = $(BUILD)/checks/hold_cells_$(1).log
+
+.PHONY: report-hold-cells $(addprefix report-hold-cells-,$(LEVELS))
+report-hold-cells: $(addprefix report-hold-cells-,$(LEVELS))
+
+$(addprefix report-hold-cells-,$(LEVELS)): report-hold-cells-%: $(BUILD)/%/5_eco.odb
+	@mkdir -p $(BUILD)/checks
+	@$(call pnr_run,$*,$(CHECKS_DIR)/hold_cells.tcl,$(call hold_cells_log,$*)) > /dev/null
+	@sed -n '/^hold buffers of/,$$p' $(call hold_cells_log,$*)
