@@ -108,6 +108,56 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        at FF, +26.3 ps on paths across partition boundaries; run 13: +15.3
        ps across the boundaries). Target check on the pins (run 13: 8.9 ps
        at SS, 3.5 ps at FF).
+   * - R11
+     - The final revision rebuilds the top and the slices but not the
+       aligner. With every hop repaired on its receiving side, a rebuilt top
+       that launches its spine registers earlier at FF leaves the aligner's
+       inputs short of hold, and no level may repair them.
+     - high
+     - Hops into the aligner (the top's spine registers, ring master and
+       reset distribution, and every slice's ring response) are repaired on
+       their sending side against the aligner's timing view. The aligner
+       takes them with a +30 ps minimum delay and the slice's ring response
+       leaves with -30 ps (Courser-FXT constraints, boundary budget).
+     - Flat timing check at SS and FF in both modes, with the crossings into
+       the aligner listed as their own kinds; hold buffers counted by the
+       port they pad (run 15).
+   * - R12
+     - Utilization was planned on placed figures and judged after routing,
+       which adds about 4 points of hold buffers and routing repair to the
+       slice, so the final revision did not fit the slice outline at 64 %.
+     - high
+     - Utilization judged on the routed layout. Boundary hold budgets cut to
+       the built trees' need (R11 and run 15). The slice width is set from
+       the final revision routed at 64 %, within 70 x 160 um. The decoder
+       bus's capture registers on an early clock branch is not built.
+     - Target check on the routed layouts of both revisions.
+   * - F1
+     - The slice's grid landed on the SRAMs' 96 nm M4 supply bars with pads
+       as tall as the bars, an even multiple of the 24 nm M4 width. The
+       slice's own DRC leaves shapes on a macro's pins to the macro, but the
+       top reads the slice from its GDS and flagged every pad (M4.W.3).
+     - high
+     - One row of cuts on each landing, in a block via with a 72 nm M4 pad
+       inside the bar.
+     - DRC and LVS of the slice and of the top.
+   * - F2
+     - The top outline kept the first plan's 368 um notch, drawn for 96 um
+       slices, and left a band about 120 x 197 um with no cell left of
+       u_slice3.
+     - medium
+     - Outline derived again from the measured slices: 375.68 x 307 um box,
+       notch 255.68 x 110 um, u_slice3 8 um from the left edge.
+     - Floorplan check in CI, the routed gate of the top.
+   * - F3
+     - Every partition input carried a 40 ps hold budget estimated from 300
+       ps of unshared clock path, which double counts the OCV that each
+       level's own view already holds. Hold buffers on the boundary took
+       setup from the slice's chain inputs and shim outputs (-6.0 ps at SS
+       in run 14).
+     - high
+     - Budget of each hop class from the built trees (R11).
+     - Routed gate of each level, flat timing check (run 15).
    * - C1
      - A fabric reset of one fab_clk edge while a read to u_slice3 is on the
        ring, followed at once by a write: the old acknowledge completes the

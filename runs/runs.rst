@@ -316,3 +316,57 @@ standard cell area without fill, decap and taps.
      - 0
      - 0 (1,135 on notch edges)
      - 1,092
+   * - 14
+     - aligner
+     - routed, CI gate
+     - +5.1
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 6,766
+   * - 14
+     - slice
+     - routed, CI gate failed
+     - -6.0
+     - -40.7
+     - +3.7
+     - 0
+     - 0
+     - 3,367
+   * - 14
+     - courser
+     - routed
+     - +48.0
+     - 0
+     - +5.2
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,092
+   * - 15
+     - aligner
+     - final
+     - +9.1
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,633
+   * - 15
+     - slice
+     - final
+     - +3.2
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 3,371
+   * - 15
+     - courser
+     - final
+     - +55.6
+     - 0
+     - +7.1
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,105
