@@ -44,3 +44,29 @@ $(addprefix report-hold-cells-,$(LEVELS)): report-hold-cells-%: $(BUILD)/%/5_eco
 	@mkdir -p $(BUILD)/checks
 	@$(call pnr_run,$*,$(CHECKS_DIR)/hold_cells.tcl,$(call hold_cells_log,$*)) > /dev/null
 	@sed -n '/^hold buffers of/,$$p' $(call hold_cells_log,$*)
+
+# ------------------------------------------------------------------------------
+# Macro placement of the final revision
+# ------------------------------------------------------------------------------
+
+# The final revision keeps the base's macros where they stand: the SRAMs in
+# the slice and the partitions at the top. The broken trial moves one SRAM
+# by one row in a copy and is expected to fail.
+BASE_BUILD := build
+frozen_macros_slice   := fakeram7_*
+frozen_macros_courser := courser_aligner courser_slice
+macro_placement = python3 $(CHECKS_DIR)/macro_placement.py $(BASE_BUILD)/$(1)/6_final.def $(2) $(frozen_macros_$(1))
+
+.PHONY: check-macro-placement check-macro-placement-broken
+check-macro-placement: $(BUILD)/slice/6_final.def $(BUILD)/courser/6_final.def
+	@failed=0; \
+	$(foreach level,slice courser,echo "macro placement of $(level)"; \
+	  $(call macro_placement,$(level),$(BUILD)/$(level)/6_final.def) || failed=1;) \
+	exit $$failed
+
+check-macro-placement-broken: $(BUILD)/slice/6_final.def
+	@mkdir -p $(BUILD)/checks
+	@perl -pe '$$moved += s/(fakeram7_64x256 \+ FIXED \( \d+ )(\d+)/$$1 . ($$2 + 1080)/e unless $$moved' \
+	  $(BUILD)/slice/6_final.def > $(BUILD)/checks/macro_moved.def
+	@echo "macro placement of a slice with one SRAM moved, expected to fail"
+	@$(call macro_placement,slice,$(BUILD)/checks/macro_moved.def)
