@@ -1,6 +1,7 @@
 {
   "top": "courser",
   "files": [
+    "rtl/common/courser_revision_pkg.sv",
     "rtl/common/courser_clock_gate.sv",
     "rtl/common/courser_reset_sync.sv",
     "rtl/common/courser_sram_64x21.sv",

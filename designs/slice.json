@@ -1,6 +1,7 @@
 {
   "top": "courser_slice",
   "files": [
+    "rtl/common/courser_revision_pkg.sv",
     "rtl/common/courser_clock_gate.sv",
     "rtl/common/courser_reset_sync.sv",
     "rtl/common/courser_sram_64x21.sv",
@@ -33,6 +34,7 @@
   "bench": {
     "top": "courser_tb",
     "files": [
+      "rtl/common/courser_revision_pkg.sv",
       "rtl/common/courser_clock_gate.sv",
       "rtl/common/courser_reset_sync.sv",
       "rtl/common/courser_sram_64x21.sv",
