@@ -65,9 +65,13 @@ ifeq ($(REVISION),final)
 $(shell mkdir -p $(BUILD) && ln -sfn ../aligner $(BUILD)/aligner)
 endif
 
+# The test pattern units belong to the final revision alone, so the base
+# revision reads no file of them.
+revision_excluded := $(if $(filter base,$(REVISION)),$(wildcard rtl/*/*_prbs_*.sv))
+
 # Packages go first, because the sources form one compilation unit.
 sources = $(sort $(wildcard $(addsuffix /*_pkg.sv,$(rtl_$(1))))) \
-          $(sort $(filter-out %_pkg.sv,$(wildcard $(addsuffix /*.sv,$(rtl_$(1))))))
+          $(sort $(filter-out %_pkg.sv $(revision_excluded),$(wildcard $(addsuffix /*.sv,$(rtl_$(1))))))
 
 export CONSTRAINTS := constraints
 

@@ -1,0 +1,30 @@
+// -----------------------------------------------------------------------------
+// courser_slice_prbs_generator.sv   PRBS31 pattern block generator
+// -----------------------------------------------------------------------------
+
+module courser_slice_prbs_generator (
+  input  logic         clk,
+  input  logic         restart,
+  input  logic         advance,
+  output logic [255:0] pattern
+);
+
+  // b(-31) to b(-1), the 31 bits that lead to a seed of 31 ones
+  localparam logic [30:0] SEED = 31'h0E38E38E;
+
+  logic [30:0] state;
+
+  courser_slice_prbs_jump u_jump (
+    .state   (state),
+    .pattern (pattern)
+  );
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      state <= SEED;
+    end else if (advance) begin
+      state <= pattern[255:225];
+    end
+  end
+
+endmodule
