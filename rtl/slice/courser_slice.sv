@@ -101,23 +101,38 @@ module courser_slice #(
   logic        rx_shim_block;
   logic        tx_shim_block;
   logic [1:0]  tx_underflow_blocks;
+  logic        rx_generator_enable;
+  logic        rx_checker_enable;
+  logic        rx_checker_locked;
+  logic [8:0]  rx_checker_errors;
+  logic        rx_checker_loss;
+  logic        tx_generator_enable;
+  logic        tx_checker_enable;
+  logic        tx_checker_locked;
+  logic [8:0]  tx_checker_errors;
+  logic        tx_checker_loss;
 
   courser_slice_rx #(
     .LANES (LANES)
   ) u_rx (
-    .clk             (core_clk),
-    .rst_n           (reset_n),
-    .scan_en         (scan_en),
-    .slot_blocks     (receive_blocks[0]),
-    .slot_valid      (receive_valid[0]),
-    .marker_period   (marker_period),
-    .shim_valid      (shim_rx_valid),
-    .shim_ready      (shim_rx_ready),
-    .shim_data       (shim_rx_data),
-    .shim_am         (shim_rx_am),
-    .fill            (rx_fill),
-    .overflow_blocks (rx_overflow_blocks),
-    .shim_block      (rx_shim_block)
+    .clk              (core_clk),
+    .rst_n            (reset_n),
+    .scan_en          (scan_en),
+    .slot_blocks      (receive_blocks[0]),
+    .slot_valid       (receive_valid[0]),
+    .marker_period    (marker_period),
+    .shim_valid       (shim_rx_valid),
+    .shim_ready       (shim_rx_ready),
+    .shim_data        (shim_rx_data),
+    .shim_am          (shim_rx_am),
+    .fill             (rx_fill),
+    .overflow_blocks  (rx_overflow_blocks),
+    .shim_block       (rx_shim_block),
+    .generator_enable (rx_generator_enable),
+    .checker_enable   (rx_checker_enable),
+    .checker_locked   (rx_checker_locked),
+    .checker_errors   (rx_checker_errors),
+    .checker_loss     (rx_checker_loss)
   );
 
   courser_slice_tx u_tx (
@@ -135,7 +150,12 @@ module courser_slice #(
     .fill             (tx_fill),
     .started          (tx_started),
     .shim_block       (tx_shim_block),
-    .underflow_blocks (tx_underflow_blocks)
+    .underflow_blocks (tx_underflow_blocks),
+    .generator_enable (tx_generator_enable),
+    .checker_enable   (tx_checker_enable),
+    .checker_locked   (tx_checker_locked),
+    .checker_errors   (tx_checker_errors),
+    .checker_loss     (tx_checker_loss)
   );
 
   // ---------------------------------------------------------------------------
@@ -157,7 +177,17 @@ module courser_slice #(
     .tx_shim_block       (tx_shim_block),
     .tx_underflow_blocks (tx_underflow_blocks),
     .marker_period       (marker_period),
-    .tx_start_fill       (tx_start_fill)
+    .tx_start_fill       (tx_start_fill),
+    .rx_generator_enable (rx_generator_enable),
+    .rx_checker_enable   (rx_checker_enable),
+    .tx_generator_enable (tx_generator_enable),
+    .tx_checker_enable   (tx_checker_enable),
+    .rx_checker_locked   (rx_checker_locked),
+    .rx_checker_errors   (rx_checker_errors),
+    .rx_checker_loss     (rx_checker_loss),
+    .tx_checker_locked   (tx_checker_locked),
+    .tx_checker_errors   (tx_checker_errors),
+    .tx_checker_loss     (tx_checker_loss)
   );
 
   // ---------------------------------------------------------------------------

@@ -17,8 +17,20 @@ module courser_slice_registers (
   input  logic        tx_shim_block,
   input  logic [1:0]  tx_underflow_blocks,
   output logic [19:0] marker_period,
-  output logic [7:0]  tx_start_fill
+  output logic [7:0]  tx_start_fill,
+  output logic        rx_generator_enable,
+  output logic        rx_checker_enable,
+  output logic        tx_generator_enable,
+  output logic        tx_checker_enable,
+  input  logic        rx_checker_locked,
+  input  logic [8:0]  rx_checker_errors,
+  input  logic        rx_checker_loss,
+  input  logic        tx_checker_locked,
+  input  logic [8:0]  tx_checker_errors,
+  input  logic        tx_checker_loss
 );
+
+  localparam int REVISION = courser_revision_pkg::REVISION;
 
   localparam logic [5:0] INDEX_STATUS         = 6'd0;
   localparam logic [5:0] INDEX_MARKER_PERIOD  = 6'd1;
@@ -27,6 +39,15 @@ module courser_slice_registers (
   localparam logic [5:0] INDEX_RX_SHIM_BLOCKS = 6'd4;
   localparam logic [5:0] INDEX_TX_SHIM_BLOCKS = 6'd5;
   localparam logic [5:0] INDEX_TX_UNDERFLOW   = 6'd6;
+
+  localparam logic [5:0] INDEX_PRBS_SELECT       = 6'd7;
+  localparam logic [5:0] INDEX_PRBS_STATUS       = 6'd8;
+  localparam logic [5:0] INDEX_RX_PRBS_ERRORS    = 6'd9;
+  localparam logic [5:0] INDEX_RX_PRBS_LOCK_LOSS = 6'd10;
+  localparam logic [5:0] INDEX_TX_PRBS_ERRORS    = 6'd11;
+  localparam logic [5:0] INDEX_TX_PRBS_LOCK_LOSS = 6'd12;
+
+  localparam logic [5:0] INDEX_LAST = (REVISION != 0) ? INDEX_TX_PRBS_LOCK_LOSS : INDEX_TX_UNDERFLOW;
 
   // ---------------------------------------------------------------------------
   // Ring inputs
@@ -62,7 +83,7 @@ module courser_slice_registers (
 
   assign local_access = request_valid && (request_hop == 3'd0);
   assign local_write  = local_access && request_write;
-  assign known_index  = request_index <= INDEX_TX_UNDERFLOW;
+  assign known_index  = request_index <= INDEX_LAST;
 
   // Control registers
   always_ff @(posedge clk) begin
@@ -154,6 +175,90 @@ module courser_slice_registers (
   end
 
   // ---------------------------------------------------------------------------
+  // Test pattern registers
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] response_data;
+
+  if (REVISION != 0) begin : g_prbs
+    logic [31:0] prbs_read_data;
+    logic [31:0] rx_errors_count;
+    logic [31:0] rx_lock_loss_count;
+    logic [31:0] tx_errors_count;
+    logic [31:0] tx_lock_loss_count;
+
+    // Select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rx_generator_enable <= 1'b0;
+        rx_checker_enable   <= 1'b0;
+        tx_generator_enable <= 1'b0;
+        tx_checker_enable   <= 1'b0;
+      end else if (local_write && (request_index == INDEX_PRBS_SELECT)) begin
+        rx_generator_enable <= request_data[0];
+        rx_checker_enable   <= request_data[1];
+        tx_generator_enable <= request_data[4];
+        tx_checker_enable   <= request_data[5];
+      end
+    end
+
+    // Counters
+    courser_slice_prbs_counter u_rx_prbs_errors (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (local_write && (request_index == INDEX_RX_PRBS_ERRORS)),
+      .increment (rx_checker_errors),
+      .count     (rx_errors_count)
+    );
+
+    courser_slice_prbs_counter u_rx_prbs_lock_loss (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (local_write && (request_index == INDEX_RX_PRBS_LOCK_LOSS)),
+      .increment ({8'd0, rx_checker_loss}),
+      .count     (rx_lock_loss_count)
+    );
+
+    courser_slice_prbs_counter u_tx_prbs_errors (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (local_write && (request_index == INDEX_TX_PRBS_ERRORS)),
+      .increment (tx_checker_errors),
+      .count     (tx_errors_count)
+    );
+
+    courser_slice_prbs_counter u_tx_prbs_lock_loss (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .clear     (local_write && (request_index == INDEX_TX_PRBS_LOCK_LOSS)),
+      .increment ({8'd0, tx_checker_loss}),
+      .count     (tx_lock_loss_count)
+    );
+
+    // Read selection
+    always_comb begin
+      case (request_index)
+        INDEX_PRBS_SELECT:       prbs_read_data = {26'd0, tx_checker_enable, tx_generator_enable,
+                                                   2'd0, rx_checker_enable, rx_generator_enable};
+        INDEX_PRBS_STATUS:       prbs_read_data = {27'd0, tx_checker_locked, 3'd0, rx_checker_locked};
+        INDEX_RX_PRBS_ERRORS:    prbs_read_data = rx_errors_count;
+        INDEX_RX_PRBS_LOCK_LOSS: prbs_read_data = rx_lock_loss_count;
+        INDEX_TX_PRBS_ERRORS:    prbs_read_data = tx_errors_count;
+        INDEX_TX_PRBS_LOCK_LOSS: prbs_read_data = tx_lock_loss_count;
+        default:                 prbs_read_data = read_data;
+      endcase
+    end
+
+    assign response_data = prbs_read_data;
+  end else begin : g_no_prbs
+    assign rx_generator_enable = 1'b0;
+    assign rx_checker_enable   = 1'b0;
+    assign tx_generator_enable = 1'b0;
+    assign tx_checker_enable   = 1'b0;
+    assign response_data       = read_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // Ring outputs
   // ---------------------------------------------------------------------------
 
@@ -176,7 +281,7 @@ module courser_slice_registers (
   always_ff @(posedge clk) begin
     request_out_fields <= {request_write, request_hop - 3'd1, request_index, request_data};
     if (local_access) begin
-      response_out_fields <= {!known_index, request_write ? 32'd0 : read_data};
+      response_out_fields <= {!known_index, request_write ? 32'd0 : response_data};
     end else begin
       response_out_fields <= passing_fields;
     end

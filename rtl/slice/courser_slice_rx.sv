@@ -17,8 +17,15 @@ module courser_slice_rx #(
   output logic         shim_am,
   output logic [8:0]   fill,
   output logic [1:0]   overflow_blocks,
-  output logic         shim_block
+  output logic         shim_block,
+  input  logic         generator_enable,
+  input  logic         checker_enable,
+  output logic         checker_locked,
+  output logic [8:0]   checker_errors,
+  output logic         checker_loss
 );
+
+  localparam int REVISION = courser_revision_pkg::REVISION;
 
   // Each scheduled block holds a queue credit for five cycles, from the read
   // decision to the shim register, so the depth sets the peak rate to depth/5
@@ -216,27 +223,75 @@ module courser_slice_rx #(
     read_flags   <= sram_flags[10:0];
   end
 
+  // The final revision decodes the transcoder's selects ahead of the read
+  // register, where the SRAM path has time to spare, because the checker
+  // behind the transcoder needs its payload early in the cycle
+  logic [6:0] read_controls;
+
+  if (REVISION != 0) begin : g_read_controls
+    logic       all_data;
+    logic [1:0] first_control;
+
+    assign all_data      = sram_flags[8];
+    assign first_control = sram_flags[10:9];
+
+    always_ff @(posedge read_clk) begin
+      for (int k = 0; k < 4; k++) begin
+        read_controls[k] <= !all_data && (first_control == 2'(k));
+      end
+      for (int k = 0; k < 3; k++) begin
+        read_controls[4+k] <= !all_data && (first_control > 2'(k));
+      end
+    end
+  end else begin : g_no_read_controls
+    assign read_controls = 7'd0;
+  end
+
   courser_slice_rx_transcoder u_transcoder (
-    .payload (read_payload),
-    .flags   (read_flags),
-    .block   (transcoded)
+    .payload  (read_payload),
+    .flags    (read_flags),
+    .controls (read_controls),
+    .block    (transcoded)
   );
 
   courser_slice_rx_queue #(
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .push        (queue_item),
-    .push_marker (queue_marker),
-    .push_block  (transcoded),
-    .pop         (pop),
-    .shim_valid  (shim_valid),
-    .shim_ready  (shim_ready),
-    .shim_data   (shim_data),
-    .shim_am     (shim_am),
-    .data_taken  (shim_block)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .generator_enable (generator_enable),
+    .push             (queue_item),
+    .push_marker      (queue_marker),
+    .push_block       (transcoded),
+    .pop              (pop),
+    .shim_valid       (shim_valid),
+    .shim_ready       (shim_ready),
+    .shim_data        (shim_data),
+    .shim_am          (shim_am),
+    .data_taken       (shim_block)
   );
+
+  // ---------------------------------------------------------------------------
+  // Pattern checker
+  // ---------------------------------------------------------------------------
+
+  // Blocks are checked as they enter the queue, which the shim drains in order
+  if (REVISION != 0) begin : g_checker
+    courser_slice_prbs_checker u_checker (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (checker_enable),
+      .check   (queue_item && !queue_marker),
+      .payload (transcoded[256:1]),
+      .locked  (checker_locked),
+      .errors  (checker_errors),
+      .loss    (checker_loss)
+    );
+  end else begin : g_no_checker
+    assign checker_locked = 1'b0;
+    assign checker_errors = 9'd0;
+    assign checker_loss   = 1'b0;
+  end
 
 endmodule

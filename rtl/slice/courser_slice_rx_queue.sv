@@ -8,6 +8,7 @@ module courser_slice_rx_queue #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         generator_enable,
   input  logic         push,
   input  logic         push_marker,
   input  logic [256:0] push_block,
@@ -18,6 +19,8 @@ module courser_slice_rx_queue #(
   output logic         shim_am,
   output logic         data_taken
 );
+
+  localparam int REVISION = courser_revision_pkg::REVISION;
 
   logic [256:0]     entry_block [DEPTH];
   logic [DEPTH-1:0] entry_marker;
@@ -103,8 +106,27 @@ module courser_slice_rx_queue #(
     .gated_clk (output_clk)
   );
 
+  // The pattern takes the place of a data block as it enters the shim
+  // register, so the generator adds no cycle
+  logic [256:0] output_block;
+
+  if (REVISION != 0) begin : g_generator
+    logic [255:0] pattern;
+
+    courser_slice_prbs_generator u_generator (
+      .clk     (clk),
+      .restart (!generator_enable),
+      .advance (pop && !head_marker),
+      .pattern (pattern)
+    );
+
+    assign output_block = generator_enable ? {pattern, 1'b1} : head_block;
+  end else begin : g_no_generator
+    assign output_block = head_block;
+  end
+
   always_ff @(posedge output_clk) begin
-    shim_data <= head_marker ? 257'd0 : head_block;
+    shim_data <= head_marker ? 257'd0 : output_block;
   end
 
   always_ff @(posedge clk) begin

@@ -5,8 +5,11 @@
 module courser_slice_rx_transcoder (
   input  logic [255:0] payload,
   input  logic [10:0]  flags,
+  input  logic [6:0]   controls,
   output logic [256:0] block
 );
+
+  localparam int REVISION = courser_revision_pkg::REVISION;
 
   logic       all_data;
   logic [1:0] first_control;
@@ -20,11 +23,19 @@ module courser_slice_rx_transcoder (
   for (genvar k = 0; k < 4; k++) begin : g_flags
     assign data_flags[k]     = !flags[2 * k];
     if (k < 3) begin : g_before
-      assign before_control[k] = !all_data && (first_control > 2'(k));
+      if (REVISION != 0) begin : g_decoded
+        assign before_control[k] = controls[4+k];
+      end else begin : g_undecoded
+        assign before_control[k] = !all_data && (first_control > 2'(k));
+      end
     end else begin : g_last_before
       assign before_control[k] = 1'b0;
     end
-    assign at_control[k]     = !all_data && (first_control == 2'(k));
+    if (REVISION != 0) begin : g_decoded
+      assign at_control[k] = controls[k];
+    end else begin : g_undecoded
+      assign at_control[k] = !all_data && (first_control == 2'(k));
+    end
   end
 
   // Header bits

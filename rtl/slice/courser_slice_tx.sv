@@ -17,8 +17,15 @@ module courser_slice_tx (
   output logic [8:0]   fill,
   output logic         started,
   output logic         shim_block,
-  output logic [1:0]   underflow_blocks
+  output logic [1:0]   underflow_blocks,
+  input  logic         generator_enable,
+  input  logic         checker_enable,
+  output logic         checker_locked,
+  output logic [8:0]   checker_errors,
+  output logic         checker_loss
 );
+
+  localparam int REVISION = courser_revision_pkg::REVISION;
 
   // ---------------------------------------------------------------------------
   // Shim capture
@@ -54,6 +61,24 @@ module courser_slice_tx (
 
   // Marker slots are dropped here
   assign shim_block = offered && ready_sampled && !input_marker;
+
+  // Pattern checker
+  if (REVISION != 0) begin : g_checker
+    courser_slice_prbs_checker u_checker (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (checker_enable),
+      .check   (shim_block),
+      .payload (input_block[256:1]),
+      .locked  (checker_locked),
+      .errors  (checker_errors),
+      .loss    (checker_loss)
+    );
+  end else begin : g_no_checker
+    assign checker_locked = 1'b0;
+    assign checker_errors = 9'd0;
+    assign checker_loss   = 1'b0;
+  end
 
   // ---------------------------------------------------------------------------
   // Transcode into the write register
@@ -92,9 +117,39 @@ module courser_slice_tx (
     .gated_clk (word_clk)
   );
 
+  // The pattern takes the place of a data block as it enters the write
+  // register, so the generator adds no cycle
+  logic [255:0] moved_payload;
+  logic [7:0]   moved_headers;
+
+  if (REVISION != 0) begin : g_generator
+    logic         input_replaced;
+    logic [255:0] pattern;
+
+    // A block is replaced when the generator is enabled as it is taken from
+    // the shim, and one still waiting keeps the pattern after a disable
+    always_ff @(posedge input_clk) begin
+      input_replaced <= generator_enable;
+    end
+
+    courser_slice_prbs_generator u_generator (
+      .clk     (clk),
+      .restart (!generator_enable && !(input_active && input_replaced)),
+      .advance (input_move && input_replaced),
+      .pattern (pattern)
+    );
+
+    // Four data blocks
+    assign moved_payload = input_replaced ? pattern : transcoded_payload;
+    assign moved_headers = input_replaced ? 8'b1010_1010 : transcoded_headers;
+  end else begin : g_no_generator
+    assign moved_payload = transcoded_payload;
+    assign moved_headers = transcoded_headers;
+  end
+
   always_ff @(posedge word_clk) begin
-    word_payload <= transcoded_payload;
-    word_headers <= transcoded_headers;
+    word_payload <= moved_payload;
+    word_headers <= moved_headers;
   end
 
   // ---------------------------------------------------------------------------
