@@ -227,19 +227,129 @@ takes 7 mW for each 64x256 SRAM and 1.5 mW for each 64x21.
 The final revision adds a PRBS31 generator and checker for each direction to
 every slice, on its 257b instance stream, with their registers on the slice's
 ring node. The pattern, the registers and the checker's lock rules are given
-in section 9 of the Courser-FXT Interface Specification. One RTL tree builds
-both revisions: the parameter REVISION of courser and courser_slice is 0 for
-the base and 1 for the final, and the base revision has no test pattern logic.
-The final adds no port, and the aligner is the same in both.
+in section 9 of the Courser-FXT Interface Specification. The final adds no
+port, and the aligner and the top are the same in both revisions.
 
-On receive, the generator and checker stand at the output of the slice's
-transcoder, ahead of the shim's skid register. On transmit, they stand at the
-shim input register, ahead of the reverse transcoder. Each unit handles at
-most one 257b block a cycle. A generator keeps a 31-bit state and makes the
-next 256 pattern bits from it in one cycle. A checker compares the block with
-the 256 bits that follow its reference in the cycle that it takes it, and adds
-the number of differing bits to its counter in the next cycle, through a
-pipelined population count.
+One RTL tree builds both revisions. The package courser_revision_pkg sets the
+parameter REVISION to 1 when the macro COURSER_FINAL is defined and to 0
+otherwise, and every part of the test pattern logic stands in a generate
+block on REVISION. The base revision reads none of the test pattern sources,
+and its slice and top netlists are the same, byte for byte, as before the
+drop. ``make REVISION=final`` builds the final revision.
 
-The final's flip-flops join the slice's twelve scan chains. The outlines, the
-macro placement and every pin of the base revision are kept.
+7.1 Units
+---------
+
+The table below gives the place of each unit in the slice.
+
+==================  ==========================================  ==========================================
+Unit                Place                                       Blocks it acts on
+==================  ==========================================  ==========================================
+Receive generator   Input of the shim register, behind the      Data slots loaded into the shim register
+                    output queue                                while it is enabled
+Receive checker     Output of the receive transcoder            Data slots as they enter the output queue
+Transmit generator  Input of the write register, behind the     Data slots that were taken from the shim
+                    reverse transcoder                          while it was enabled
+Transmit checker    Shim input register                         Data slots taken from the shim
+==================  ==========================================  ==========================================
+
+A generator switches at the input of a register that the datapath already
+has, so it adds no cycle, and with every unit disabled the slice behaves at
+its ports as in the base revision. After an enabling write the receive
+generator lets the data slot already in the shim register pass, and the
+transmit generator replaces every data slot taken after the write. A
+transmit pattern block enters the write register as four data 66b blocks.
+After a disabling write each generator can still send one pattern block, the
+one in the shim register or the one waiting in the shim input register.
+
+7.2 Pattern generation
+----------------------
+
+A generator or a checker keeps 31 bits, the pattern bits just before its next
+block, and makes the 256 bits that follow in one cycle. Squaring x^31 + x^28
++ 1 gives x^62 + x^56 + 1, so b(n) = b(n - 31s) xor b(n - 28s) holds for s =
+1, 2, 4 and 8. Each bit takes the longest stride that stays inside the 287
+bits of state and block, which costs one XOR gate a bit and leaves every bit
+within four gates of the state. The last 31 bits of the block are the next
+state. A generator starts from the 31 bits before b(0), 0x0E38E38E with
+b(-31) in bit 0, so that its block 0 begins with the 31 ones of the seed.
+
+7.3 Checker
+-----------
+
+The checker is a pipeline of three stages, listed below with the flip-flops
+that each adds.
+
+=======  ==================================================================  ==========
+Stage    Work                                                                Flip-flops
+=======  ==================================================================  ==========
+Compare  Pattern bits from the reference, differences with the payload, 37   112, and
+         counters of seven bits three full adders deep, match of all 256     31 for the
+         bits, next reference                                                reference
+Count    Three partial sums of up to 91, lock on a match after a loaded      21
+         reference
+Decide   Sum of the parts, fail at 32 or more, loss at the fourth failing    10
+         block in a row
+=======  ==================================================================  ==========
+
+A lock found in the count stage applies at once to the block being compared,
+so the block after the locking one is already compared with the free-running
+reference and counted. A loss found in the decide stage stops the count of
+the two blocks behind it. Those two blocks are compared with the
+free-running reference and do not reload it, so a correct pattern stream
+locks the checker again on the fourth checked block after the loss.
+Disabling a checker clears its lock and drops the counts still in its
+pipeline.
+
+The error and lock-loss counters take the decide stage's result one cycle
+later. Each keeps 32 bits, of which the low nine take the increment and the
+upper 23 step on their carry.
+
+In the final revision the receive transcoder's selects are decoded from the
+flag SRAM's output and kept in seven flip-flops beside the read register,
+where the SRAM path has time to spare. The transcoded block then arrives
+earlier in the cycle, which the receive checker's compare stage needs. It
+raised the ideal slack of the output queue's entries from 75.7 ps to 266.3
+ps at synthesis.
+
+7.4 Size and timing
+-------------------
+
+The table below compares the slice's synthesis in both revisions (SS, LVT,
+ideal clocks, estimated wires).
+
+=========================  ========  ========  ================
+Figure                     Base      Final     Change
+=========================  ========  ========  ================
+Cells                      11,709    16,223    +4,514
+Flip-flops                 5,388     5,950     +562 (+10.4 %)
+Area with SRAMs (um2)      5,287.5   5,935.5   +648.0 (+12.3 %)
+Standard-cell area (um2)   2,139.8   2,787.8   +648.0 (+30.3 %)
+Worst ideal slack (ps)     -23.6     -14.1
+=========================  ========  ========  ================
+
+Trial builds with units left out put about 447 um2 in the two checkers,
+129 um2 in the two generators and 72 um2 in the registers and counters. The
+648 um2 are 6.2 % of the slice's 10,383 um2 core, against the five points
+between the utilization targets of the base and the final revision.
+
+The worst slack of both revisions lies on paths of the transmit read-ahead
+and the registers, which the drop does not touch. The new paths with less than 60 ps of ideal slack are listed below.
+Every other new path, the generators' multiplexers and the fail, loss and
+lock decisions among them, has 60 ps or more.
+
+=====================================================  ==========
+Path                                                   Slack (ps)
+=====================================================  ==========
+Transmit error counter, low sum and carry              22.3
+Receive checker, match of all 256 bits                 25.6
+Lock-loss counters                                     30.4, 38.4
+Receive error counter                                  30.6
+Receive checker, seven-bit counters                    32.2
+Transmit checker, seven-bit counters                   48.4
+Receive checker, count stopped by a loss               55.8
+=====================================================  ==========
+
+The final's flip-flops join the slice's twelve scan chains, about 496 a chain.
+The outlines, the macro placement and every pin of the base revision are
+kept.

@@ -25,8 +25,10 @@ the measured slices: a 375.68 x 307 um bounding box (115,334 um2) less a
 edge. That outline passed the floorplan check and the routed gate (setup
 +48.0 ps at SS, hold +5.2 ps at FF in the flow's own report), but no whole
 sign-off has run on it yet, so the tables below still give run 13 and its
-outline. The routed utilization of the two partitions stays open, and the
-final revision (the PRBS31 drop) is specified but not yet built.
+outline. The routed utilization of the two partitions stays open. The
+final revision (the PRBS31 drop) has its RTL, built with `make
+REVISION=final` and described in section 7 of the design specification, but
+no layout yet.
 
 ## Targets and results
 
