@@ -120,7 +120,15 @@ module courser_slice_rx_queue #(
       .pattern (pattern)
     );
 
-    assign output_block = generator_enable ? {pattern, 1'b1} : head_block;
+    // An if rather than a choice operator, so that simulation passes the block
+    // as the base revision does while the enable is still unknown before reset
+    always_comb begin
+      if (generator_enable) begin
+        output_block = {pattern, 1'b1};
+      end else begin
+        output_block = head_block;
+      end
+    end
   end else begin : g_no_generator
     assign output_block = head_block;
   end

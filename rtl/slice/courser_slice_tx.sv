@@ -139,9 +139,17 @@ module courser_slice_tx (
       .pattern (pattern)
     );
 
-    // Four data blocks
-    assign moved_payload = input_replaced ? pattern : transcoded_payload;
-    assign moved_headers = input_replaced ? 8'b1010_1010 : transcoded_headers;
+    // Four data blocks. An if, as on receive, so that an unknown flag before
+    // the first capture passes the block in simulation.
+    always_comb begin
+      if (input_replaced) begin
+        moved_payload = pattern;
+        moved_headers = 8'b1010_1010;
+      end else begin
+        moved_payload = transcoded_payload;
+        moved_headers = transcoded_headers;
+      end
+    end
   end else begin : g_no_generator
     assign moved_payload = transcoded_payload;
     assign moved_headers = transcoded_headers;
