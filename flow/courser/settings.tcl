@@ -15,21 +15,21 @@ set planned_utilization 0.60
 # core follows it on the row and site grid. u_slice3 stands 8 um from the left
 # edge and the slices follow every slice width plus a 12 um channel. The
 # aligner stands 12 um right of the notch and 28.8 um right of u_slice0's left
-# edge, and the top logic region takes the 72 um right of u_slice0. The
-# outline is the first plan's shifted left by the 112.32 um that the measured
-# slices left empty, a multiple of both the site and the M5 pitch.
-set notch_width         255.680
+# edge, and the top logic region takes the 72 um right of u_slice0. Edges and
+# origins move by multiples of both the site and the 0.144 um pin pitch when
+# the slice width changes.
+set notch_width         270.800
 set notch_height        110.0
-set die_area            {255.680 0.000 375.680 0.000 375.680 307.000 0.000 307.000 0.000 110.000 255.680 110.000}
-set core_area           {256.230 0.540 375.138 0.540 375.138 306.450 0.540 306.450 0.540 110.700 256.230 110.700}
+set die_area            {270.800 0.000 395.984 0.000 395.984 307.000 0.000 307.000 0.000 110.000 270.800 110.000}
+set core_area           {271.350 0.540 395.442 0.540 395.442 306.450 0.540 306.450 0.540 110.700 271.350 110.700}
 set macro_halo          2.0
 set tap_distance        25
 set row_min_height      0.0
 
 # Lower left corners of the partitions. x is a multiple of 0.144 um and y of
 # 0.192 um, so that their M3 to M6 pins fall on the top's tracks.
-set aligner_origin      {267.552 12.096}
-set slice_origins       {238.752 139.008  161.856 139.008  84.960 139.008  8.064 139.008}
+set aligner_origin      {282.672 12.096}
+set slice_origins       {253.872 139.008  171.936 139.008  90.000 139.008  8.064 139.008}
 
 # Channels beside the slices' pins hold no rows, so that the wires between
 # facing pins run straight.
@@ -78,7 +78,7 @@ set pin_layers_vertical   {M3 M5}
 set encoder_pin_steps     {M5 2 M3 2}
 
 # The encoder pins take the end of the notch's top edge next to the aligner.
-set encoder_pins_from   137.680
+set encoder_pins_from   152.800
 
 # ------------------------------------------------------------------------------
 # Placement

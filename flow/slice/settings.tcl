@@ -13,10 +13,12 @@ set planned_utilization 0.59
 # 59 % of the core holds the SRAMs, taps and the placed cells of the first
 # synthesis. At 200 um of height the logic beside the SRAM column was 6 um
 # wide, and global routing found 1,333 nets for 791 tracks out of the band, so
-# the slice is shorter and wider. Width plus the 12 um channel is a multiple of
+# the slice is shorter and wider. The width is the largest that the die area
+# limit of 11,200 um2 allows, because the final revision routes above 64 % in
+# every width up to it. Width plus the 12 um channel is a multiple of
 # 0.144 um, so the slices repeat on the top's tracks.
-set die_area            {0 0 64.896 160}
-set core_area           {0.540 0.540 64.314 159.300}
+set die_area            {0 0 69.936 160}
+set core_area           {0.540 0.540 69.336 159.300}
 set macro_halo          2.0
 set tap_distance        25
 
