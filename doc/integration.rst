@@ -39,7 +39,8 @@ and sign-off applies a 10 % derate to them in place of 5 %.
 2. Placement
 ============
 
-The block is an L. The port's FEC block fills the notch at the lower left,
+The block is an L, a 395.984 x 307 um bounding box less a 270.8 x 110 um
+notch at the lower left. The port's FEC block fills the notch,
 and the decoder and encoder buses cross the notch's two inner edges: the
 decoder bus on the vertical edge and the encoder bus on the horizontal edge.
 The shim streams leave on the top edge, each above its own slice, and the
@@ -97,3 +98,39 @@ Every flip-flop except the two of the core reset synchronizer is on a chain.
 The top's scan_in and scan_out buses are the concatenation of the levels'
 chains, four of the top's own, sixteen of the aligner's and twelve of each
 slice's, in the order of the Interface Specification, section 2.
+
+6. Revisions
+============
+
+Two revisions are delivered. The base revision is the transcoder alone. The
+final revision adds to each slice a PRBS31 generator and checker for each
+direction, for a field test of the link. Both have the same outline, ports,
+pin positions and macro placement, and the same aligner layout, so either
+drops into the same place. ``make`` builds the base revision's views in
+``build/handoff`` and ``make REVISION=final`` the final revision's in
+``build/final/handoff``.
+
+The final revision adds no port. Its registers sit on each slice's ring node,
+at the offsets below within the slice's window (0x200 for u_slice0 up to
+0x500 for u_slice3). In the base revision these offsets answer ERROR.
+
+======  ==================  ==================================================
+Offset  Register            Use
+======  ==================  ==================================================
+0x1C    PRBS_SELECT         Enables of the receive and transmit generators and
+                            checkers
+0x20    PRBS_STATUS         Lock of each checker
+0x24    RX_PRBS_ERRORS      Bit errors counted by the receive checker
+0x28    RX_PRBS_LOCK_LOSS   Losses of lock of the receive checker
+0x2C    TX_PRBS_ERRORS      Bit errors counted by the transmit checker
+0x30    TX_PRBS_LOCK_LOSS   Losses of lock of the transmit checker
+======  ==================  ==================================================
+
+A field test of one direction of a link enables the transmit generator of a
+slice at one end and the receive checker of the same instance at the other,
+waits for lock, clears the error counter and reads it at the end of the
+interval. The bit error ratio is that count over 256 times the number of data
+slots received in the interval. A loss of lock in the interval makes the
+count invalid. The Interface Specification, section 9, gives the pattern,
+the lock rules and the exact register fields.
+
