@@ -54,10 +54,12 @@ place_edge_pins $right_single right $single_slots
 # Shim
 # ------------------------------------------------------------------------------
 
-# Along the whole top edge, in the order that the top repeats on its own top
-# edge
+# Along the top edge right of the SRAM column, in the order that the top
+# repeats on its own top edge. Over the column, their wires would share the
+# corner above it with the chain pairs of the left edge, whose only way into
+# the logic is the column's upper right corner.
 set shim_ports [concat [ports_matching shim_rx*] [ports_matching shim_tx*]]
-set shim_slots [edge_slots top [expr {$core_x0 + 0.5}] [expr {$core_x1 - 0.5}] $top_pin_steps \
+set shim_slots [edge_slots top [expr {[microns $column_right] + 0.5}] [expr {$core_x1 - 0.5}] $top_pin_steps \
   [llength $shim_ports]]
 place_edge_pins $shim_ports top $shim_slots
 

@@ -60,7 +60,7 @@ set pin_layers_vertical   {M3 M5}
 # The chain and ring pairs share the 47 um of left edge below and above the
 # SRAMs, which needs every M6 track.
 set edge_pin_steps        {M4 2 M6 1}
-set top_pin_steps         {M5 3 M3 4}
+set top_pin_steps         {M5 2 M3 3}
 
 # ------------------------------------------------------------------------------
 # Placement
