@@ -62,7 +62,7 @@ defines_courser := $(defines_slice)
 SIM_DEFINES     := $(defines_slice)
 
 ifeq ($(REVISION),final)
-$(shell mkdir -p $(BUILD) && ln -sfn ../aligner $(BUILD)/aligner)
+$(shell mkdir -p $(BUILD)/signoff && ln -sfn ../aligner $(BUILD)/aligner && ln -sfn ../../signoff/aligner $(BUILD)/signoff/aligner)
 endif
 
 # The test pattern units belong to the final revision alone, so the base
@@ -338,12 +338,18 @@ bench:
 SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff
+# The final revision signs off its slice and top, and shares the base's
+# aligner, whose layout it reuses.
+signoff_configs := $(if $(filter final,$(REVISION)),slice_final courser_final,$(LEVELS))
+revision_checks := $(if $(filter final,$(REVISION)),check-macro-placement)
+
 signoff: handoff
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) || failed=1; \
+	for config in $(signoff_configs); do \
+	  signoff run signoff/$$config.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$${config%_final} || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory FLAT_REFERENCE=signoff check-floorplan check-scan check-reset check-flat-timing check-targets || failed=1; \
+	$(MAKE) --no-print-directory FLAT_REFERENCE=signoff check-floorplan check-scan check-reset check-flat-timing \
+	  check-targets $(revision_checks) || failed=1; \
 	exit $$failed
 
 # CI runs the quick checks first, so that a broken bench fails early, then
@@ -355,11 +361,13 @@ ci: ci-checks ci-flow
 # on. Each level has its own output folder, since a run empties its folder.
 CI_CORES ?= 8
 
+# The final revision's slice and top are checked the same way, and its
+# aligner is the base's.
 ci-checks:
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
-	    --out $(BUILD)/signoff/ci_$$level || failed=1; \
+	for config in $(LEVELS) $(addsuffix _final,slice courser); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) \
+	    --out $(BUILD)/signoff/ci_$$config || failed=1; \
 	done; \
 	exit $$failed
 

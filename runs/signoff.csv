@@ -3,20 +3,20 @@ aligner,bench_rx_latency_max,6
 aligner,bench_rx_latency_min,6
 aligner,bench_tx_latency_max,11
 aligner,bench_tx_latency_min,11
-aligner,cell_area_um2,6765.95
+aligner,cell_area_um2,6633.38
 aligner,core_area_um2,11011.9
 aligner,die_area_um2,11270
 aligner,excepted_endpoints,0
 aligner,exceptions,4
-aligner,hold_slack_ns,0.006035
+aligner,hold_slack_ns,0.005367
 aligner,period_ns,0.7092
-aligner,power_mw,53.4898
+aligner,power_mw,52.9481
 aligner,rx_latency_spread,0
-aligner,setup_slack_ns,0.005845
+aligner,setup_slack_ns,0.014093
 aligner,synth_cells,33230
 aligner,timed_endpoints,43964
 aligner,tx_latency_spread,0
-aligner,wire_length_um,327263
+aligner,wire_length_um,322252
 courser,bench_cycles,7866
 courser,bench_rx_gbps,413.1
 courser,bench_tx_gbps,408.8
