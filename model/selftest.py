@@ -10,6 +10,8 @@ from .blocks import (BLOCK_TYPES, ERROR_BLOCK, IDLE_BLOCK, PAD_SLOT, RESTORE, co
                      is_control, random_block, reverse_transcode, transcode)
 from .instance import MARKER_SLOTS, receive_stream, transmit_blocks, transmit_stream
 from .line import GROUP_BITS, WORD_BITS, SlotStream, receive, transmit
+from .prbs import (COUNTER_MAX, PAYLOAD_BITS, SEED, Checker, Generator, Pattern, bits_at, block_of, follow,
+                   pattern_block, reference_at, sequence_bitwise)
 from .scrambler import Descrambler, Scrambler, scramble_bitwise
 
 CHECKS = []
@@ -202,6 +204,207 @@ def instance_streams():
     assert [am for am, _ in offered] == [am for am, _ in stream]
     assert all(data == 0 for am, data in offered if am)
     assert transmit_blocks(offered) == blocks
+
+
+# ------------------------------------------------------------------------------
+# PRBS31 test pattern
+# ------------------------------------------------------------------------------
+
+@check
+def prbs_typed_from_definition():
+    # Worked by hand from b(n) = b(n-31) xor b(n-28) and the all-ones seed
+    bits = sequence_bitwise(160)
+    assert bits[:31] == [1] * 31
+    assert bits[31:59] == [0] * 28
+    assert bits[59] == 1
+    runs = "1" * 31 + "0" * 28 + "111" + "0" * 25 + "111111" + "0" * 22 + "111000111" + "0" * 19 + "1" * 12
+    assert "".join(str(bit) for bit in bits[:len(runs)]) == runs
+
+    # Payload words of 66b blocks 0 and 1 of pattern block 0
+    block = pattern_block(0)
+    assert block & 1
+    assert (block >> 1) & ((1 << 64) - 1) == 0x3800_0000_7FFF_FFFF
+    assert (block >> 65) & ((1 << 64) - 1) == 0x0E38_0000_1F80_0000
+    assert block & 0xFFFF_FFFF == 0xFFFF_FFFF
+
+
+@check
+def prbs_chunked_against_bit_serial():
+    bits = sequence_bitwise(4000)
+    for n in range(31, 4000):
+        assert bits[n] == bits[n - 31] ^ bits[n - 28]
+    value, _ = follow(SEED, 4000 - 31)
+    assert all((value >> (index - 31)) & 1 == bits[index] for index in range(31, 4000))
+    for position in (0, 1, 30, 31, 32, 257, 1000, 3000):
+        count = min(700, 4000 - position)
+        value = bits_at(position, count)
+        assert all((value >> index) & 1 == bits[position + index] for index in range(count)), position
+    assert reference_at(31) == SEED
+    assert max(len(run) for run in "".join(str(bit) for bit in bits).split("1")) <= 30
+
+
+@check
+def prbs_block_layout():
+    bits = sequence_bitwise(256 * 6)
+    pattern = Pattern()
+    for index in range(6):
+        block = pattern.block()
+        assert block == pattern_block(index)
+        assert block & 1
+        for m in range(1, 257):
+            assert (block >> m) & 1 == bits[256 * index + m - 1]
+
+        # 66b block j carries b(256k + 64j) to b(256k + 64j + 63)
+        for j, block66 in enumerate(reverse_transcode(block)):
+            assert block66 & 0b11 == 0b10
+            assert block66 >> 2 == bits_at(256 * index + 64 * j, 64)
+    assert Pattern(300).payload() == bits_at(300, 256)
+    assert Pattern(5).payload() == bits_at(5, 256)
+
+
+@check
+def prbs_generator():
+    generator = Generator()
+    assert generator.slot(0, 123) == 123
+    generator.enable()
+    out = [generator.slot(am, 77) for am in (1, 0, 0, 1, 1, 0)]
+    assert out == [77, pattern_block(0), pattern_block(1), 77, 77, pattern_block(2)]
+    generator.disable(lag=2)
+    assert [generator.slot(0, 5) for _ in range(3)] == [pattern_block(3), pattern_block(4), 5]
+    generator.enable(lag=1)
+    assert [generator.slot(0, 9) for _ in range(3)] == [9, pattern_block(0), pattern_block(1)]
+    generator.reset()
+    assert generator.slot(0, 6) == 6
+
+
+def stream_at(position, count):
+    pattern = Pattern(position)
+    return [block_of(pattern.payload()) for _ in range(count)]
+
+
+@check
+def prbs_checker_lock():
+    rng = random.Random(21)
+    for _ in range(20):
+        blocks = stream_at(rng.randrange(31, 1 << 20), 6)
+        checker = Checker()
+        checker.enable()
+        checker.check(0, blocks[0])
+        assert not checker.locked
+        checker.check(1, 0)
+        assert not checker.locked
+        checker.check(0, blocks[1])
+        assert checker.locked
+        for block in blocks[2:]:
+            assert checker.check(0, block) == 0
+        assert checker.errors == 0
+
+    # The header bit is not compared, and a marker slot is skipped
+    blocks = stream_at(999, 5)
+    checker = Checker()
+    checker.enable()
+    checker.check(0, blocks[0] ^ 1)
+    checker.check(0, blocks[1] ^ 1)
+    assert checker.locked
+    assert checker.check(1, 0) is None
+    assert checker.check(0, blocks[2] ^ 1) == 0
+
+
+@check
+def prbs_checker_counts():
+    blocks = stream_at(12345, 40)
+    checker = Checker()
+    checker.enable()
+    checker.check(0, blocks[0])
+    checker.check(0, blocks[1] ^ (1 << 40))
+    assert not checker.locked
+    checker.check(0, blocks[2])
+    assert checker.locked and checker.errors == 0
+
+    # Single bits once, bursts whole, three failing blocks keep the lock
+    assert checker.check(0, blocks[3] ^ (1 << 256)) == 1
+    assert checker.check(0, blocks[4] ^ (0xFFFF << 100)) == 16
+    for index in (5, 6, 7):
+        assert checker.check(0, blocks[index] ^ (((1 << 40) - 1) << 2)) == 40
+    assert checker.check(0, blocks[8]) == 0
+    assert checker.locked and checker.lock_loss == 0
+    assert checker.errors == 1 + 16 + 120
+
+    # Disabling keeps the counts and counts no loss
+    checker.disable()
+    assert not checker.locked and checker.errors == 137 and checker.lock_loss == 0
+    assert checker.check(0, blocks[9] ^ 0xFF0) is None
+    checker.enable()
+    assert not checker.locked
+    checker.check(0, blocks[10])
+    checker.check(0, blocks[11])
+    assert checker.locked and checker.errors == 137
+
+
+@check
+def prbs_checker_loss():
+    for late in (0, 1, 2):
+        blocks = stream_at(77777, 40)
+        checker = Checker(late)
+        checker.enable()
+        checker.check(0, blocks[0])
+        checker.check(0, blocks[1])
+        counted = 0
+        for index in range(2, 7):
+            noise = ((1 << 32) - 1) << (1 + 8 * index)
+            result = checker.check(0, blocks[index] ^ noise)
+            if index < 6:
+                assert result == 32
+                counted += 32
+            else:
+                assert result is None
+        assert not checker.locked and checker.lock_loss == 1 and checker.errors == counted
+        index = 7
+        while not checker.locked:
+            checker.check(0, blocks[index])
+            index += 1
+        assert index - 1 == 5 + 2 + late
+        assert index - 1 - 5 <= 4
+
+
+@check
+def prbs_checker_zero_tails():
+    # A zero payload stream never locks
+    checker = Checker()
+    checker.enable()
+    for _ in range(10):
+        checker.check(0, block_of(0))
+    assert not checker.locked and checker.errors == 0
+
+    # A block with a zero tail is not loaded from, so the old reference is lost
+    blocks = stream_at(4242, 6)
+    checker = Checker()
+    checker.enable()
+    checker.check(0, blocks[0])
+    checker.check(0, block_of(1 << 7))
+    checker.check(0, blocks[1])
+    assert not checker.locked
+    checker.check(0, blocks[2] ^ (1 << 9))
+    assert not checker.locked
+    checker.check(0, blocks[3])
+    assert checker.locked and checker.errors == 0
+
+
+@check
+def prbs_checker_saturates():
+    blocks = stream_at(31, 6)
+    checker = Checker()
+    checker.enable()
+    checker.check(0, blocks[0])
+    checker.check(0, blocks[1])
+    checker.errors = COUNTER_MAX - 100
+    checker.check(0, blocks[2] ^ (((1 << 256) - 1) << 1))
+    assert checker.errors == COUNTER_MAX
+    checker.check(0, blocks[3])
+    assert checker.errors == COUNTER_MAX
+    checker.reset()
+    assert checker.errors == 0 and checker.lock_loss == 0 and not checker.enabled
+    assert PAYLOAD_BITS == 256
 
 
 def main():
