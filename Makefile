@@ -305,13 +305,16 @@ $(foreach stage,place cts route eco final,$(eval $(call layout_equiv,$(stage))))
 # ------------------------------------------------------------------------------
 
 # Each testbench runs every test it names, with the RTL and the kit cell
-# models that the RTL instantiates.
+# models that the RTL instantiates. The test pattern runs need the final
+# revision.
 BENCHES    := courser aligner
 BENCH_SEED ?= 1
 
 bench_top_courser   := courser_tb
 bench_dir_courser   := tb/top
-bench_tests_courser := workload offsets stall start_fill core_reset fabric_reset registers grants long_count
+bench_base_courser  := workload offsets stall start_fill core_reset fabric_reset registers grants long_count
+bench_tests_courser := $(bench_base_courser) \
+                       $(if $(filter final,$(REVISION)),prbs_pattern prbs_checker prbs_enable prbs_traffic)
 
 bench_top_aligner   := courser_aligner_tb
 bench_dir_aligner   := tb/aligner
