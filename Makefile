@@ -319,6 +319,7 @@ bench_tests_courser := $(bench_base_courser) \
 bench_top_aligner   := courser_aligner_tb
 bench_dir_aligner   := tb/aligner
 bench_tests_aligner := workload workload_dense offsets offsets_dense errors reset_start reset_mid registers
+bench_base_aligner  := $(bench_tests_aligner)
 
 bench_files = $(wildcard $(bench_dir_$(1))/*_pkg.sv) $(call sources,$(1)) $(wildcard tb/models/*.sv) \
               $(filter-out %_pkg.sv,$(wildcard $(bench_dir_$(1))/*.sv))
@@ -331,6 +332,60 @@ bench:
 	  if $(call sim_run,$(call bench_files,$(bench)),$(bench_top_$(bench)),$(BENCH_SEED)) +test=$(test) \
 	    > $(BUILD)/bench/$(bench)/$(test).log 2>&1; \
 	  then echo "$(bench) $(test): pass"; else echo "$(bench) $(test): FAIL"; failed=1; fi;)) \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Base against final
+# ------------------------------------------------------------------------------
+
+# With every test pattern unit off, the final revision must match the base at
+# every port in every cycle. Each revision runs the base's bench runs with a
+# port trace, and the traces must be equal.
+RECORD := $(BUILD)/record
+
+record_traces_courser := core fabric
+record_traces_aligner := core
+
+.PHONY: record compare-revisions
+record: SIM_DEFINES += COURSER_RECORD
+record:
+	@rm -rf $(RECORD)
+	@mkdir -p $(addprefix $(RECORD)/,$(BENCHES))
+	@failed=0; \
+	$(foreach bench,$(BENCHES),$(foreach test,$(bench_base_$(bench)), \
+	  if $(call sim_run,$(call bench_files,$(bench)) $(wildcard tb/record/*.sv),$(bench_top_$(bench)),$(BENCH_SEED)) \
+	    +test=$(test) +record=$(RECORD)/$(bench)/$(test) > $(RECORD)/$(bench)/$(test).log 2>&1; \
+	  then echo "$(REVISION) $(bench) $(test): pass"; else echo "$(REVISION) $(bench) $(test): FAIL"; failed=1; fi;)) \
+	exit $$failed
+
+# The traces must exist and be equal. compare-traces alone compares traces
+# already written, from other folders if named.
+BASE_RECORD  ?= build/record
+FINAL_RECORD ?= build/final/record
+
+compare-revisions:
+	@failed=0; \
+	$(MAKE) --no-print-directory REVISION=base record || failed=1; \
+	$(MAKE) --no-print-directory REVISION=final record || failed=1; \
+	$(MAKE) --no-print-directory compare-traces || failed=1; \
+	exit $$failed
+
+.PHONY: compare-traces
+compare-traces:
+	@failed=0; \
+	$(foreach bench,$(BENCHES),$(foreach test,$(bench_base_$(bench)), \
+	  for suffix in $(record_traces_$(bench)); do \
+	    trace=$(BASE_RECORD)/$(bench)/$(test).$$suffix; \
+	    other=$(FINAL_RECORD)/$(bench)/$(test).$$suffix; \
+	    if [ ! -s "$$trace" ] || [ ! -s "$$other" ]; then \
+	      echo "$(bench) $(test): trace $$trace or $$other missing"; failed=1; \
+	    elif ! cmp -s "$$trace" "$$other"; then \
+	      echo "$(bench) $(test): $$suffix trace differs from line $$(cmp "$$trace" "$$other" | sed -n 's/.* line //p')"; failed=1; \
+	    else \
+	      echo "$(bench) $(test): $$suffix trace equal, $$(wc -l < "$$trace") cycles"; \
+	    fi; \
+	  done;)) \
+	if [ $$failed = 0 ]; then echo "revisions equal at every port"; else echo "revisions DIFFER"; fi; \
 	exit $$failed
 
 # SIGNOFF_OPTIONS=--record writes each level's figures to runs/signoff.csv.
