@@ -328,6 +328,11 @@ bench_base_aligner  := $(bench_tests_aligner)
 bench_files = $(wildcard $(bench_dir_$(1))/*_pkg.sv) $(call sources,$(1)) $(wildcard tb/models/*.sv) \
               $(filter-out %_pkg.sv,$(wildcard $(bench_dir_$(1))/*.sv))
 
+# Counter saturation needs counts near 2^32, so these runs load them through
+# the design's hierarchy with the preload file ahead of the bench. Sign-off's
+# bench does not take them.
+bench_preload_courser := $(if $(filter final,$(REVISION)),prbs_saturation)
+
 .PHONY: bench
 bench:
 	@mkdir -p $(addprefix $(BUILD)/bench/,$(BENCHES))
@@ -336,6 +341,10 @@ bench:
 	  if $(call sim_run,$(call bench_files,$(bench)),$(bench_top_$(bench)),$(BENCH_SEED)) +test=$(test) \
 	    > $(BUILD)/bench/$(bench)/$(test).log 2>&1; \
 	  then echo "$(bench) $(test): pass"; else echo "$(bench) $(test): FAIL"; failed=1; fi;)) \
+	$(foreach test,$(bench_preload_courser), \
+	  if $(call sim_run,tb/preload/courser_tb_preload.sv $(call bench_files,courser),$(bench_top_courser),$(BENCH_SEED)) \
+	    +test=$(test) > $(BUILD)/bench/courser/$(test).log 2>&1; \
+	  then echo "courser $(test): pass"; else echo "courser $(test): FAIL"; failed=1; fi;) \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
