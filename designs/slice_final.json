@@ -111,6 +111,23 @@
       "tests/cases/offsets.tx2.hex",
       "tests/cases/offsets.tx3.hex",
       "tests/cases/offsets.tx_start.hex",
+      "tests/cases/prbs.dec.hex",
+      "tests/cases/prbs.enc.hex",
+      "tests/cases/prbs.len.hex",
+      "tests/cases/prbs.pattern.hex",
+      "tests/cases/prbs.prbs.hex",
+      "tests/cases/prbs.rx0.hex",
+      "tests/cases/prbs.rx1.hex",
+      "tests/cases/prbs.rx2.hex",
+      "tests/cases/prbs.rx3.hex",
+      "tests/cases/prbs.rx_end.hex",
+      "tests/cases/prbs.spine_rx.hex",
+      "tests/cases/prbs.spine_tx.hex",
+      "tests/cases/prbs.tx0.hex",
+      "tests/cases/prbs.tx1.hex",
+      "tests/cases/prbs.tx2.hex",
+      "tests/cases/prbs.tx3.hex",
+      "tests/cases/prbs.tx_start.hex",
       "tests/cases/short.dec.hex",
       "tests/cases/short.enc.hex",
       "tests/cases/short.len.hex",
@@ -168,7 +185,10 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=grants",
-      "+test=long_count"
+      "+test=long_count",
+      "+test=prbs_pattern,prbs_checker",
+      "+test=prbs_enable",
+      "+test=prbs_traffic"
     ],
     "instance": "dut.u_slice0"
   },
