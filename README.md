@@ -112,6 +112,24 @@ floorplan and scan, scan shift, reset, flat timing across the hierarchy
 level's sign-off figures to `runs/signoff.csv`. Run 09 took 41 minutes this
 way from a clean clone, at THREADS=5 on a 15-core machine.
 
+`make bench` runs every run of the top and aligner benches on the
+simulator, and `make bench REVISION=final` adds the final revision's test
+pattern runs, listed below. `make compare-revisions` runs the base's 17
+bench runs on both revisions with a trace of every port in every cycle, and
+fails unless the traces are equal.
+
+| Run | What it checks |
+|---|---|
+| `prbs_pattern` | Generators and checkers on from reset: pattern blocks from block 0 at both shims, checker counts of the streams behind the generators |
+| `prbs_checker` | Both checkers' error and lock-loss counts against the model's, read-only status, clearing, disabling and enabling |
+| `prbs_enable` | Generators switched in mid-traffic within two data slots of the write's response, from block 0 again, and every unit off after a core reset |
+| `prbs_traffic` | Encoder looped to decoder, receive shim paced at the instance rate, transmit buffer from a start fill of 8: no error, loss, overflow or underflow |
+| `prbs_saturation` | Counters loaded near 2^32 through the design's hierarchy, then saturation at 0xFFFFFFFF (`make bench` only) |
+
+The final design descriptions pair `prbs_pattern` and `prbs_checker` in one
+run (`+test=prbs_pattern,prbs_checker`), because sign-off takes at most
+twelve runs.
+
 The project needs, on the PATH, the `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout (pictures and the GDS merge), Verilator
@@ -122,7 +140,7 @@ and Python 3.11. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file: `common/` wrappers, `aligner/`, `slice/`, `top/` |
-| `tb/` | Aligner bench, top bench and the behavioural SRAM models |
+| `tb/` | Aligner bench, top bench, the behavioural SRAM models, the port trace of the revision comparison (`record/`) and the counter preload (`preload/`) |
 | `model/` | Python reference model, bit-exact at block level |
 | `tests/cases/` | Vectors written by `tests/cases/generate.py` from the model |
 | `constraints/` | SDC of each level: flow, func and shift |
