@@ -449,7 +449,9 @@ ci-flow: $(foreach level,$(LEVELS),eco-$(level) equiv-eco-$(level))
 
 # The documents' small pictures: the routed top and each placed partition,
 # drawn from the DEFs
-picture_command = QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(2) PICTURE_FILE=doc/images/$(1).png \
+# The final revision's pictures take the prefix final_.
+picture_prefix  := $(if $(filter final,$(REVISION)),final_)
+picture_command = QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(2) PICTURE_FILE=doc/images/$(picture_prefix)$(1).png \
   PICTURE_RESOLUTION=$(3) LEVEL=$(1) BUILD_ROOT=$(BUILD) \
   openroad -no_init -exit $(FLOW)/picture.tcl > $(BUILD)/$(1)/logs/picture_small.log 2>&1
 

@@ -370,3 +370,66 @@ standard cell area without fill, decap and taps.
      - 0
      - 0 (1,135 on notch edges)
      - 1,105
+   * - 16
+     - slice (final)
+     - global route, congestion
+     - n/a
+     - n/a
+     - n/a
+     - 49 % of the die
+     - n/a
+     - 3,539 (placed)
+   * - 17
+     - slice
+     - final
+     - +3.1
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 3,262
+   * - 18
+     - slice (final)
+     - global route, congestion
+     - n/a
+     - n/a
+     - n/a
+     - 21 % of the die
+     - n/a
+     - 3,539 (placed)
+   * - 19
+     - slice
+     - final
+     - +3.9
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,252
+   * - 19
+     - courser
+     - routed
+     - +20.6
+     - 0
+     - +5.3
+     - 0
+     - 0 (1,135 on notch edges)
+     - n/a
+   * - 19
+     - slice (final)
+     - final
+     - +0.3
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 3,975
+   * - 19
+     - courser (final)
+     - final, hand-off views
+     - +27.5
+     - 0
+     - +5.3
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,094
