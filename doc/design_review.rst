@@ -128,10 +128,20 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        slice, so the final revision did not fit the slice outline at 64 %.
      - high
      - Utilization judged on the routed layout. Boundary hold budgets cut to
-       the built trees' need (R11 and run 15). The slice width is set from
-       the final revision routed at 64 %, within 70 x 160 um. The decoder
-       bus's capture registers on an early clock branch is not built.
-     - Target check on the routed layouts of both revisions.
+       the built trees' need (R11 and run 15). The slice widened to 69.936
+       um, the widest that 70 x 160 um allows, where the base routes at
+       59.8 % and the final at 66.5 %, over its 64 % (run 19, open). The
+       decoder bus's capture registers are not on an early clock branch.
+     - Target check on the routed layouts of both revisions; the final
+       slice in three outlines (runs 16, 18 and 19).
+   * - F4
+     - The shim pins over the SRAM column shared the corner above it with the
+       left edge's chain pairs, whose only way into the logic passes the
+       column's upper right corner. The final revision's global route
+       overflowed there (1,409 nets for 972 tracks, run 18).
+     - high
+     - Shim pins on the top edge right of the column only, at closer steps.
+     - The final slice's routing with no marker (run 19).
    * - F1
      - The slice's grid landed on the SRAMs' 96 nm M4 supply bars with pads
        as tall as the bars, an even multiple of the 24 nm M4 width. The
