@@ -70,3 +70,18 @@ check-macro-placement-broken: $(BUILD)/slice/6_final.def
 	  $(BUILD)/slice/6_final.def > $(BUILD)/checks/macro_moved.def
 	@echo "macro placement of a slice with one SRAM moved, expected to fail"
 	@$(call macro_placement,slice,$(BUILD)/checks/macro_moved.def)
+
+# ------------------------------------------------------------------------------
+# Worst paths
+# ------------------------------------------------------------------------------
+
+# A report, not a check: the ten worst setup paths of each routed level.
+worst_paths_log = $(BUILD)/checks/worst_paths_$(1).log
+
+.PHONY: report-worst-paths $(addprefix report-worst-paths-,$(LEVELS))
+report-worst-paths: $(addprefix report-worst-paths-,$(LEVELS))
+
+$(addprefix report-worst-paths-,$(LEVELS)): report-worst-paths-%: $(BUILD)/%/5_eco.odb
+	@mkdir -p $(BUILD)/checks
+	@$(call pnr_run,$*,$(CHECKS_DIR)/worst_paths.tcl,$(call worst_paths_log,$*)) > /dev/null
+	@sed -n '/^worst setup paths of/,$$p' $(call worst_paths_log,$*)
