@@ -169,8 +169,15 @@ input_final     := $(database_eco)
 abstracts = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef)
 abstract_views_courser = $(abstracts) $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/*)
 
+# The final revision's slice and top take every pin from the base's
+# floorplan, so its layout waits for the base's.
+base_pins_slice   := $(if $(filter final,$(REVISION)),build)
+base_pins_courser := $(base_pins_slice)
+base_pins_input   = $(if $(and $(base_pins_$(1)),$(filter floorplan,$(2))),$(base_pins_$(1))/$(1)/1_floorplan.def)
+
 layout_inputs = $(BUILD)/$(1)/$(input_$(2)) $(FLOW)/$(2).tcl $(flow_common) $(call flow_level,$(1)) \
-                $(call flow_sdc,$(1)) $(sdc_common) $(PNR_TOOL_FILES) $(abstract_views_$(1))
+                $(call flow_sdc,$(1)) $(sdc_common) $(PNR_TOOL_FILES) $(abstract_views_$(1)) \
+                $(call base_pins_input,$(1),$(2))
 
 # A pattern rule's prerequisites take the stem for their first %, so the
 # words that are still globs (views not yet written) are dropped by a
@@ -185,7 +192,7 @@ $(BUILD)/%/$(1).inputs: $$$$(call without_globs,$$$$(call layout_inputs,$$$$*,$(
 $(BUILD)/%/$(database_$(1)): $(BUILD)/%/$(1).inputs
 	@mkdir -p $$(BUILD)/$$*/logs $$(BUILD)/$$*/reports
 	@echo "$(1) of $$*"
-	@$$(call pnr_run,$$*,$(FLOW)/$(1).tcl,$$(BUILD)/$$*/logs/$(1).log) > /dev/null \
+	@BASE_PINS=$$(base_pins_$$*) $$(call pnr_run,$$*,$(FLOW)/$(1).tcl,$$(BUILD)/$$*/logs/$(1).log) > /dev/null \
 	  || { tail -n 20 $$(BUILD)/$$*/logs/$(1).log; exit 1; }
 
 .PHONY: $$(addprefix $(1)-,$$(LEVELS))

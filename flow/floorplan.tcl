@@ -55,6 +55,9 @@ source $flow_dir/pdn.tcl
 source $flow_dir/$level/pins.tcl
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
   -min_distance 2 -min_distance_in_tracks
+if {[info exists ::env(BASE_PINS)] && $::env(BASE_PINS) ne ""} {
+  keep_base_pins $::env(BASE_PINS)/$level/1_floorplan.def
+}
 
 # ------------------------------------------------------------------------------
 # Area report and database

@@ -163,3 +163,69 @@ proc place_edge_pins {ports edge slots} {
     place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
   }
 }
+
+# ------------------------------------------------------------------------------
+# Pins of the base revision
+# ------------------------------------------------------------------------------
+
+# The final revision keeps every signal pin where the base has it. The pins
+# that the pin placer sets (clock, reset, scan and the AHB side of the top)
+# follow the netlist, so each is drawn again on its base shape, read from
+# the base's floorplan DEF. The supply pins follow the grid, which is the
+# same in both.
+proc keep_base_pins {def_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set handle [open $def_file]
+  set inside 0
+  set name ""
+  set signal 0
+  set kept 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "PINS *" $line]} {
+      set inside 1
+      continue
+    }
+    if {[string match "END PINS*" $line]} {
+      break
+    }
+    if {!$inside} {
+      continue
+    }
+    if {[regexp {^\s*-\s+(\S+)} $line -> pin]} {
+      set name $pin
+      set signal [regexp {USE SIGNAL} $line]
+      set rects {}
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      lappend rects [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$signal && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$orient ne "N" || [llength $rects] != 1} {
+        error "pin $name of $def_file has [llength $rects] shapes in orientation $orient"
+      }
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "pin $name of $def_file is no port of this design"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      lassign [lindex $rects 0] layer x1 y1 x2 y2
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+        [expr {$x + $x2}] [expr {$y + $y2}]
+      $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+      incr kept
+    }
+  }
+  close $handle
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      incr signals
+    }
+  }
+  if {$kept != $signals} {
+    error "$def_file gives $kept signal pins for $signals signal ports"
+  }
+  puts "signal pins kept from $def_file: $kept"
+}
