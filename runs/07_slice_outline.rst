@@ -72,3 +72,25 @@ takes a block over two cycles, which the instance rate of about one block in
 3.6 cycles allows, would halve the compare and count, but it is not built.
 The top outline was drawn again for the wider slice: a 395.984 x 307 um box
 (121,567 um2), less a 270.8 x 110 um notch (24.5 %).
+
+Run 21: the final with the base's pins
+======================================
+
+Sign-off's frozen check on run 19's final slice found 13 pins moved from
+the base's (core_clk, rst_n and the scan pins on the bottom edge), and the
+top differed in 110 pins (the AHB side), because the pin placer sets those
+from each revision's own netlist. The final's floorplan now draws every
+signal pin on the base's shape, read from the base's floorplan DEF, and the
+slice's pins then equal the base's in all 2,588. With those pins the final
+slice placed at 62.6 %, passed its first global route and failed the second
+one, after the repair on routes had added its hold buffers:
+
+.. code-block:: text
+
+   [WARNING GRT-1285] 1254 nets must cross the edge of the area from (0.0, 126.0) to (28.5, 160.0) um, but at these settings the router counts 1039 tracks across it
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The final revision therefore has no layout inside the base outline with
+the base's pins, which stays open in signoff/pending. The corner above the
+SRAM column stays the limit: a placement that differs by 13 pins moves it
+from routed (run 19) to overflow (run 21).
