@@ -6,7 +6,10 @@ The final revision (the PRBS31 drop) and the base were built from one tree
 at commit 5ddc8dc and compared in the manner of the reference note on
 comparing RTL revisions at a fixed tool setup and seed: the same
 constraints, libraries, settings, outlines and placement seed, so that what
-moves comes from the RTL.
+moves comes from the RTL. The final's layout of run 19 placed 13 of the
+slice's pins and 110 of the top's apart from the base's, and with every pin
+on the base's shape it did not route (run 21), so the final figures below
+describe a layout that sign-off's frozen check would refuse.
 
 ==========================  =====================================================
 Record                      Both builds

@@ -433,3 +433,21 @@ standard cell area without fill, decap and taps.
      - 0
      - 0 (1,135 on notch edges)
      - 1,094
+   * - 20
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +4.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,252
+   * - 21
+     - slice (final)
+     - global route after repair, congestion
+     - n/a
+     - n/a
+     - n/a
+     - 1,254 nets for 1,039 tracks
+     - n/a
+     - 3,549 (placed)
