@@ -13,13 +13,12 @@ outline, and its whole sign-off of the aligner.
 Run 16: the run 15 outline
 ==========================
 
-The final placed at 67.4 %, and global routing stopped on congestion:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 49% of the die asks for more than detailed routing can fill, up to 173% near (26.2, 123.1) um.
-   [WARNING GRT-1285] 1492 nets must cross the edge of the area from (0.0, 126.0) to (28.5, 160.0) um, but at these settings the router counts 1007 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+The final placed at 67.4 %, and global routing stopped on congestion. The
+router found 49 % of the die asking for more tracks than detailed routing
+can fill, up to 173 % near (26.2, 123.1) um, and 1,492 nets that must leave
+the area from (0.0, 126.0) to (28.5, 160.0) um across 1,007 tracks. The
+router's own lines are kept with the tools (tools/README.rst, section on log
+excerpts).
 
 The test pattern units add 648 um2 of cells, 6.2 % of the slice core, more
 than the 5 points that the plan kept between the base's 59 % and the
@@ -83,12 +82,8 @@ from each revision's own netlist. The final's floorplan now draws every
 signal pin on the base's shape, read from the base's floorplan DEF, and the
 slice's pins then equal the base's in all 2,588. With those pins the final
 slice placed at 62.6 %, passed its first global route and failed the second
-one, after the repair on routes had added its hold buffers:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 1254 nets must cross the edge of the area from (0.0, 126.0) to (28.5, 160.0) um, but at these settings the router counts 1039 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+one, after the repair on routes had added its hold buffers: 1,254 nets had
+to leave the same corner across 1,039 tracks.
 
 The final revision therefore has no layout inside the base outline with
 the base's pins, which stays open in signoff/pending. The corner above the
