@@ -17,8 +17,7 @@ The final placed at 67.4 %, and global routing stopped on congestion. The
 router found 49 % of the die asking for more tracks than detailed routing
 can fill, up to 173 % near (26.2, 123.1) um, and 1,492 nets that must leave
 the area from (0.0, 126.0) to (28.5, 160.0) um across 1,007 tracks. The
-router's own lines are kept with the tools (tools/README.rst, section on log
-excerpts).
+router's own lines are kept with the tools (Courser-FXT Tools, section 6).
 
 The test pattern units add 648 um2 of cells, 6.2 % of the slice core, more
 than the 5 points that the plan kept between the base's 59 % and the
