@@ -20,31 +20,31 @@ aligner,wire_length_um,322252
 courser,bench_cycles,7866
 courser,bench_rx_gbps,413.1
 courser,bench_tx_gbps,408.8
-courser,cell_area_um2,1091.93
-courser,core_area_um2,148953
-courser,die_area_um2,149816
+courser,cell_area_um2,1123.58
+courser,core_area_um2,120804
+courser,die_area_um2,121567
 courser,excepted_endpoints,384
 courser,exceptions,16
-courser,hold_slack_ns,0.005145
+courser,hold_slack_ns,0.004974
 courser,max_delays_ns,0.7092
 courser,period_ns,0.7092
-courser,power_mw,255.039
-courser,setup_slack_ns,0.080324
+courser,power_mw,200.779
+courser,setup_slack_ns,0.048055
 courser,synth_cells,3143
 courser,timed_endpoints,18796
-courser,wire_length_um,317787
+courser,wire_length_um,321139
 slice,bench_cycles,7866
 slice,bench_rx_gbps,413.1
 slice,bench_tx_gbps,408.8
-slice,cell_area_um2,3286.73
-slice,core_area_um2,10124.8
-slice,die_area_um2,10383.4
+slice,cell_area_um2,3251.85
+slice,core_area_um2,10922.1
+slice,die_area_um2,11189.8
 slice,excepted_endpoints,0
 slice,exceptions,4
-slice,hold_slack_ns,0.000617
+slice,hold_slack_ns,0.002788
 slice,period_ns,0.7092
-slice,power_mw,48.2276
-slice,setup_slack_ns,0.00682
+slice,power_mw,47.9862
+slice,setup_slack_ns,0.004836
 slice,synth_cells,11705
 slice,timed_endpoints,25296
-slice,wire_length_um,284209
+slice,wire_length_um,279530

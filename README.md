@@ -12,66 +12,85 @@ instance slice placed four times, with 16 SRAM macros in all.
 
 ![Routed top level](doc/images/courser.png)
 
-The picture shows the routed top of run 13 with the five partitions as their
-abstracts, drawn by `make picture` from the routed DEF.
+The picture shows the routed top of run 19 with the five partitions as their
+abstracts, drawn by `make picture` from the routed DEF. The final
+revision's run 19 layouts are in `doc/images/final_courser.png` and
+`doc/images/final_slice.png`.
 
-**The top level is not signed off.** Run 13, the last whole `make signoff`,
-gave SIGNOFF PASS for the aligner and the slice and SIGNOFF OPEN for the top
-on DRC rule M4.W.3 alone. Since then the slice's SRAM supply landings take a
-72 nm M4 pad inside the 96 nm bars, and `signoff run --only drc,lvs` passed
-on the slice and on the top with it. The top outline was derived again from
-the measured slices: a 375.68 x 307 um bounding box (115,334 um2) less a
-255.68 x 110 um notch (24 % of the box), with u_slice3 8 um from the left
-edge. That outline passed the floorplan check and the routed gate (setup
-+48.0 ps at SS, hold +5.2 ps at FF in the flow's own report), but no whole
-sign-off has run on it yet, so the tables below still give run 13 and its
-outline. The routed utilization of the two partitions stays open. The
-final revision (the PRBS31 drop) has its RTL, built with `make
-REVISION=final` and described in section 7 of the design specification, but
-no layout yet.
+Two revisions are built from one tree: the base, and the final revision,
+which adds the PRBS31 test pattern units to every slice (Interface
+Specification, section 9). `make` builds the base in `build/` and `make
+REVISION=final` the final in `build/final`, on the base's aligner.
+
+**Base revision.** Every level has passed its whole sign-off except for one
+check of the top: the aligner (run 17) and the slice (run 20) gave SIGNOFF
+PASS. The top (run 20) passed 28 checks, DRC and LVS among them, and failed
+`levels` alone. That check found no run of the aligner's own that had judged
+the aligner GDS which the top read, because run 20 streamed the GDS again
+and run 17 had judged an earlier stream of the same layout (the DEFs are
+byte for byte the same). The own checks pass on run 19's layouts: the
+floorplan and routed gates, flat timing in both modes at SS and FF, and the
+macro placement of the final against the base. The aligner's routed
+utilization of 60.6 % stays open against its 60 % target.
+
+**Final revision.** Its RTL, model and bench runs pass in both revisions,
+and with every test pattern unit off it matches the base at every port in
+every cycle of the base's bench runs (`make compare-revisions`, which CI
+does not run). Its layout
+is not closed. In run 19, with its own clock, reset and scan pins, it routed
+at every level inside the base's outlines with the base's macro placement,
+and the flat timing check passed in both modes at SS and FF, but its slice
+routed at 66.5 % against the 64 % ceiling in the widest outline that the
+slice's limit allows. With every pin on the base's shape, as the frozen
+check asks, its slice does not route (run 21). Both stay open in
+`signoff/pending`, and its sign-off has not run. The comparison with the
+base is the run record "Run 19: the final revision against the base" in
+`runs/`.
+
+Release 1.0 is not declared: the final revision has no layout inside the
+base's outline with the base's pins, and is not signed off.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, which are
 recorded in `runs/`. Sign-off figures come from `signoff run` on each level
 (`build/signoff/LEVEL/report.json`, with the main figures kept in
-`runs/signoff.csv`, which `signoff run --record` writes). All timing rests on the SRAMs' typical-only views, which
-sign-off derates by 10 % each way, so it is an estimate in that respect.
+`runs/signoff.csv`, which `signoff run --record` writes). Run 20 is the
+whole sign-off of the base's slice and top on run 19's layouts, and the
+aligner's comes from run 17, whose aligner layout is the same. All timing
+rests on the SRAMs' typical-only views, which sign-off derates by 10 % each
+way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +5.8 ps, slice +6.8 ps, top +80.3 ps; flat: +28.7 ps (+48.4 ps across partition boundaries) | run 13, sign-off and flat timing check |
-| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +6.0 ps, slice +0.6 ps, top +5.1 ps; flat: +5.4 ps (+15.3 ps across boundaries) at FF | run 13 |
-| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 13, sign-off |
-| Scan shift | 100 MHz | met in every level's shift mode at sign-off | run 13, sign-off |
-| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | run 13, sign-off |
-| SLVT share | at most 28 % of cells | aligner 0.3 %, slice 10.3 %, top 0.1 % | run 13, target check |
-| Utilization | slice 64 % (about 59 % base), aligner 60 % | placed: slice 60.6 %, aligner 59.0 %; routed: slice 64.9 %, aligner 61.8 % (open) | runs 11 to 13, floorplan and target checks |
-| Channels between partitions | at most 12 um | 12.0 um | run 13, target check |
-| Partition clock pins at the top | one common insertion target | built to 233 ps at SS; pin skew 8.9 ps at SS and 3.5 ps at FF (bounds 10 and 5 ps) | run 13, target check |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.24 %, slice 0.35 %, top 1.13 % | run 13, sign-off |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +4.8 ps, top +48.1 ps; flat: base +19.7 ps, final +16.9 ps | sign-off runs 17 and 20, flat timing check on run 19 |
+| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +2.8 ps, top +5.0 ps; flat at FF: base +5.3 ps (+13.7 ps across boundaries), final +5.2 ps (+14.8 ps) | runs 17, 19 and 20 |
+| Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +17.9 and +16.0 ps, ring_req_in +19.3 and +19.5 ps, ring_rsp_in +58.1 and +51.0 ps | run 19, flat timing check |
+| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 20 |
+| Scan shift | 100 MHz | met in every level's shift mode at sign-off | runs 17 and 20 |
+| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 17 and 20 |
+| Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.8 %, final slice 66.5 % (open), aligner 60.6 % (open) | run 19, target check |
+| Channels between partitions | at most 12 um | 12.0 um | run 19, floorplan check |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.21 %, slice 0.36 %, top 0.97 % | runs 17 and 20, sign-off |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
-| DRC and LVS | no class of error beyond a stock block's | aligner and slice pass; the top's only rule is M4.W.3 at the slices' SRAM supply stripes (8,386 markers, open with a 'tool:' row); LVS passes at every level | run 13, sign-off |
-| Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s | top bench, `+test=workload` |
-| Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread | aligner bench, every run |
+| DRC and LVS | no class of error beyond a stock block's | pass at every level; the top's DRC ran on 248 of its 1,240 windows | runs 17 and 20, sign-off |
+| Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s in both revisions | top bench, `+test=workload` |
+| Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread, in both revisions | aligner bench, every run |
 | Encoder ready latency | fixed | 24 cycles | both benches |
-| Coverage | 90 % of lines and branches | aligner 99.5 / 99.4 %, slice 99.4 / 99.4 %, top 98.8 / 98.8 % | sign-off |
+| Coverage | 90 % of lines and branches | aligner 99.5 / 99.4 %, slice 99.4 / 99.4 %, top 98.8 / 98.8 % | runs 17 and 20, sign-off |
 
-## Outlines and RTL freeze
+## Outlines
 
-The RTL is frozen at commit `b68a425` (the top counter's flags), the last
-change to `rtl/`. No report of runs 03 to 13 called for another RTL change,
-and coverage runs in CI from this freeze on. The outlines below are those of
-the freeze. Utilization counts cells, taps and macros over the core area
-after routing, as the flow's area report and the target check do. Sign-off
-counts the top's die and core by their bounding box (149,816 and 148,953
-um2), which gives it 36.3 %.
+The slice outline is the widest that its 11,200 um2 limit allows, because
+the final revision routed above 64 % in every outline tried (runs 16 to 19).
+Utilization counts cells, taps and macros over the core area after routing,
+as the flow's area report and the target check do.
 
-| Level | Die (um) | Die (um2) | Core (um) | Core (um2) | Utilization, routed | Run |
-|---|---|---|---|---|---|---|
-| courser_aligner | 98 x 115 | 11,270 | 96.876 x 113.670 | 11,012 | 61.8 % (placed 59.0 %) | run 13 |
-| courser_slice | 64.896 x 160 | 10,383 | 63.774 x 158.760 | 10,125 | 64.9 % (placed 60.6 %) | run 13 |
-| courser | 488 x 307 L, less a 368 x 110 notch | 109,336 | 486.918 x 305.910 L, less a 368.010 x 110.160 notch | 108,413 | 49.9 % | run 13 |
+| Level | Die (um) | Die (um2) | Core (um2) | Utilization, routed | Run |
+|---|---|---|---|---|---|
+| courser_aligner | 98 x 115 | 11,270 | 11,012 | 60.6 % (placed 58.9 %) | runs 15 to 19 |
+| courser_slice | 69.936 x 160 | 11,190 | 10,922 | base 59.8 % (placed 56.2 %), final 66.5 % (placed 62.5 %) | run 19 |
+| courser | 395.984 x 307 box less a 270.8 x 110 notch (24.5 % of the box) | 121,567 box, 91,779 L | | | run 19 |
 
 ## Size
 
@@ -80,12 +99,11 @@ table below gives both. LANES is 4, which gives the slice count nearest its
 estimate (LANES = 2 gives 10,934 cells and LANES = 3 gives 11,397). No logic
 was added or removed to approach an estimate.
 
-| Level | Estimate | Synthesized (run 13) | Placed and routed (run 13) |
-|---|---|---|---|
-| courser_aligner | 55,000 | 33,230 | 39,893 |
-| courser_slice, each of four | 58,000 | 11,705 | 21,012 |
-| courser, own cells | 25,000 | 3,143 | 8,733 |
-| Whole design | 310,000 | 83,193 | |
+| Level | Estimate | Synthesized, base | Synthesized, final | Routed, base (run 19) | Routed, final (run 19) |
+|---|---|---|---|---|---|
+| courser_aligner | 55,000 | 33,230 | the base's | 38,554 | the base's |
+| courser_slice, each of four | 58,000 | 11,705 | 16,223 | 20,432 | 25,263 |
+| courser, own cells | 25,000 | 3,143 | 3,143 | 9,354 | 8,907 |
 
 ## Building and testing
 
