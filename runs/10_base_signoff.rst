@@ -25,7 +25,7 @@ Hold, worst corner  +5.4 ps     +2.8 ps     +5.0 ps
 Static IR drop      0.21 %      0.36 %      0.97 %
 Power               52.9 mW     48.0 mW     200.8 mW
 Cell area           6,633 um2   3,252 um2   1,124 um2
-Sign-off time       about 46 min  26 min    77 min
+Sign-off time       24 min      26 min      77 min
 ==================  ==========  ==========  ==========
 
 The top's only failure is the levels check. Run 20 streamed the aligner's
