@@ -34,3 +34,15 @@ bytes although the DEF it comes from is the same, so no run of the aligner
 had judged the file that the top read. The top's DRC ran on 248 of its
 1,240 windows, and its 220,249 markers lie in 16 rules that stock blocks
 break too.
+
+The aligner was then signed off again in run 20's clone, on the GDS that the
+top had read, and passed with the same figures. The top's levels check, run
+alone afterwards, passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS aligner: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  levels       2 of 2 items passed, 8 s
+
+A whole run of the top after the aligner's was not made, so the top has no
+single SIGNOFF PASS.

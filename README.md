@@ -22,16 +22,17 @@ which adds the PRBS31 test pattern units to every slice (Interface
 Specification, section 9). `make` builds the base in `build/` and `make
 REVISION=final` the final in `build/final`, on the base's aligner.
 
-**Base revision.** Every level has passed its whole sign-off except for one
-check of the top: the aligner (run 17) and the slice (run 20) gave SIGNOFF
-PASS. The top (run 20) passed 28 checks, DRC and LVS among them, and failed
-`levels` alone. That check found no run of the aligner's own that had judged
-the aligner GDS which the top read, because run 20 streamed the GDS again
-and run 17 had judged an earlier stream of the same layout (the DEFs are
-byte for byte the same). The own checks pass on run 19's layouts: the
-floorplan and routed gates, flat timing in both modes at SS and FF, and the
-macro placement of the final against the base. The aligner's routed
-utilization of 60.6 % stays open against its 60 % target.
+**Base revision.** Every check of every level has passed, but the top has
+no single whole run that passed. The aligner (runs 17 and 20) and the slice
+(run 20) gave SIGNOFF PASS. The top's whole run (run 20) passed 28 checks,
+DRC and LVS among them, and failed `levels` alone, because the aligner GDS
+that it read had been streamed again in that clone and no run of the
+aligner had judged that file yet. After the aligner's own run on that GDS
+(SIGNOFF PASS), `signoff run signoff/courser.toml --only levels` passed. The
+own checks pass on run 19's layouts: the floorplan and routed gates, flat
+timing in both modes at SS and FF, and the macro placement of the final
+against the base. The aligner's routed utilization of 60.6 % stays open
+against its 60 % target.
 
 **Final revision.** Its RTL, model and bench runs pass in both revisions,
 and with every test pattern unit off it matches the base at every port in
