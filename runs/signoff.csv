@@ -28,7 +28,7 @@ courser,exceptions,16
 courser,hold_slack_ns,0.004974
 courser,max_delays_ns,0.7092
 courser,period_ns,0.7092
-courser,power_mw,200.779
+courser,power_mw,253.727
 courser,setup_slack_ns,0.048055
 courser,synth_cells,3143
 courser,timed_endpoints,18796
