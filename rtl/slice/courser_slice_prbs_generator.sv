@@ -4,6 +4,7 @@
 
 module courser_slice_prbs_generator (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         restart,
   input  logic         advance,
   output logic [255:0] pattern
@@ -19,10 +20,22 @@ module courser_slice_prbs_generator (
     .pattern (pattern)
   );
 
-  always_ff @(posedge clk) begin
+  // The state takes a gated clock, so that the advance, which on receive
+  // follows the shim's ready within the cycle, drives one gate rather than the
+  // enable of each state bit
+  logic state_clk;
+
+  courser_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (restart || advance),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (restart) begin
       state <= SEED;
-    end else if (advance) begin
+    end else begin
       state <= pattern[255:225];
     end
   end

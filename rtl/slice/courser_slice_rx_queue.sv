@@ -115,6 +115,7 @@ module courser_slice_rx_queue #(
 
     courser_slice_prbs_generator u_generator (
       .clk     (clk),
+      .scan_en (scan_en),
       .restart (!generator_enable),
       .advance (pop && !head_marker),
       .pattern (pattern)

@@ -134,6 +134,7 @@ module courser_slice_tx (
 
     courser_slice_prbs_generator u_generator (
       .clk     (clk),
+      .scan_en (scan_en),
       .restart (!generator_enable && !(input_active && input_replaced)),
       .advance (input_move && input_replaced),
       .pattern (pattern)
