@@ -29,6 +29,7 @@ STAGES     := floorplan place cts route eco final
 # trial can run in a scratch tree with make BUILD=build/NAME.
 export BUILD_ROOT := $(BUILD)
 export THREADS
+export REVISION
 
 .PHONY: all
 all: handoff

@@ -27,6 +27,12 @@ if {[info exists ::env(CONSTRAINTS)]} {
 set report_dir $build_dir/reports
 file mkdir $report_dir $build_dir/logs
 
+# The revision being built, base or final, for settings that differ
+set revision base
+if {[info exists ::env(REVISION)]} {
+  set revision $::env(REVISION)
+}
+
 set threads 4
 if {[info exists ::env(THREADS)]} {
   set threads $::env(THREADS)
@@ -152,6 +158,27 @@ proc clear_read_band {} {
       $band removeInst $inst
     }
   }
+}
+
+# The corner above a level's SRAM column, in microns: from the core's left
+# edge to the column's right edge, and from the halo above the highest 64x256
+# to the core's top
+proc column_corner {} {
+  lassign $::core_area x0 y0 x1 y1
+  set right 0
+  set top 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match fakeram7_* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set right [expr {max($right, [$box xMax])}]
+    if {$master eq "fakeram7_64x256"} {
+      set top [expr {max($top, [$box yMax])}]
+    }
+  }
+  return [list $x0 [expr {[microns $top] + $::macro_halo}] [microns $right] $y1]
 }
 
 proc load_stage {name} {

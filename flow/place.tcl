@@ -13,7 +13,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement
 # ------------------------------------------------------------------------------
 
+# A level may cap the density of cells over the corner above its SRAM column
+# during global placement, for one revision (settings). The cap is lifted
+# afterwards, because the fixed end caps under it would fail the placement
+# check.
+set corner_blockage {}
+if {[info exists corner_max_density] && [dict exists $corner_max_density $revision]} {
+  set corner_blockage [create_blockage -region [column_corner] \
+    -max_density [dict get $corner_max_density $revision]]
+  puts "place: corner [column_corner] um held to [dict get $corner_max_density $revision] % of cells"
+}
 global_placement -timing_driven -density $place_density
+if {$corner_blockage ne ""} {
+  odb::dbBlockage_destroy $corner_blockage
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -70,6 +70,15 @@ set signal_layers       M2-M6
 set clock_layers        M4-M6
 set place_density       0.66
 
+# The chain pairs of the left edge above the SRAM column reach the logic only
+# across the corner's right side. In the final revision global placement
+# filled that corner with the transmit word register and the test pattern
+# units, and the repair on global routes found 1,254 nets for 1,039 tracks
+# across that side (run 21). The final revision's global placement holds the
+# corner to 25 % of cells; with the cap its slice routed (run 22). The base
+# revision has no cap: its layout routed without one and is signed off.
+set corner_max_density  {final 25}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
