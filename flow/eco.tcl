@@ -62,11 +62,93 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
 # top's strip above the slices left the incremental route with shorts. Hold
 # repair pads only the ends under its margin, because padding the others took
 # the setup slack of the partition inputs.
+# The repair on global routes pads some inputs for more hold than the
+# extracted wires ask, by up to 25 ps at FF, and those ends then miss setup
+# (run 22: the slice's shim input shim_tx_data[78] missed setup by 15 ps with
+# 24 ps of hold slack at FF behind eight hold buffers). On each end that
+# misses setup, the hold buffers of its worst path are taken out one at a
+# time, the nearest to the end first, each in a trial that is kept only if
+# the end's setup slack grows, the end's hold slack stays at the margin or
+# above, and the level's worst hold slack gets no worse than the margin or
+# than it was. A delay cell that cannot go is tried as each faster
+# cell of the ladder in turn, since one delay cell can be worth more hold at
+# FF than the end has to spare (run 23: 6 ps of setup missed beside 10 ps of
+# hold slack). A net that loses a buffer has no extracted wire until
+# the round extracts again, which makes its hold read short, not long.
+
+# Delay cells and the buffer, slowest first
+set hold_trim_ladder {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L}
+
+proc trim_hold_padding {} {
+  set block [ord::get_db_block]
+  # Names first: a path's pins go with a removed buffer.
+  set plan {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 \
+    -endpoint_path_count 1 -sort_by_slack] {
+    set buffers {}
+    foreach pin [[$path_end path] pins] {
+      if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> inst_name]} {
+        set buffers [linsert $buffers 0 $inst_name]
+      }
+    }
+    lappend plan [get_full_name [get_property $path_end endpoint]] $buffers
+  }
+  set removed 0
+  set swapped 0
+  unset_dont_use $::hold_cells
+  foreach {end_pin buffers} $plan {
+    foreach inst_name $buffers {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set setup_before [get_property [get_pins $end_pin] slack_max]
+      if {$setup_before >= 0} {
+        break
+      }
+      set hold_floor [expr {min([worst_slack -min], $::eco_hold_margin)}]
+      begin_trial
+      remove_buffers [list $inst_name]
+      if {[get_property [get_pins $end_pin] slack_max] > $setup_before
+          && [worst_slack -min] >= $hold_floor
+          && [get_property [get_pins $end_pin] slack_min] >= $::eco_hold_margin} {
+        end_trial -keep
+        incr removed
+        continue
+      }
+      end_trial -undo
+      # A delay cell that cannot go may still give way to a faster one.
+      set inst [$block findInst $inst_name]
+      set step [lsearch -exact $::hold_trim_ladder [[$inst getMaster] getName]]
+      if {$step < 0} {
+        continue
+      }
+      foreach master [lrange $::hold_trim_ladder [expr {$step + 1}] end] {
+        begin_trial
+        replace_cell $inst_name $master
+        if {[get_property [get_pins $end_pin] slack_max] > $setup_before
+            && [worst_slack -min] >= $hold_floor
+            && [get_property [get_pins $end_pin] slack_min] >= $::eco_hold_margin} {
+          end_trial -keep
+          incr swapped
+          break
+        }
+        end_trial -undo
+      }
+    }
+  }
+  set_dont_use $::hold_cells
+  puts "eco: $removed hold buffers taken out and $swapped made faster before ends that miss setup"
+  return [expr {$removed + $swapped}]
+}
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin} {
     break
   }
   global_route -start_incremental
+  trim_hold_padding
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only \

@@ -107,5 +107,9 @@ set routing_adjustment  0.25
 # at FF, which a larger margin on global routes used up.
 set route_hold_margin   5
 set eco_hold_margin     2
-set eco_rounds          2
+# The trim of surplus hold padding (eco.tcl) gains a few ps a round, and the
+# final revision's slice was still gaining in its fourth round (run 23); six
+# rounds took it from -45.4 to -4.2 ps of setup. The base revision's slice
+# meets its goals after routing and enters no round.
+set eco_rounds          6
 set eco_setup_margin    3
