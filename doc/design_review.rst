@@ -142,6 +142,43 @@ benches named are the top testbench (courser_tb) and the aligner testbench
      - high
      - Shim pins on the top edge right of the column only, at closer steps.
      - The final slice's routing with no marker (run 19).
+   * - F5
+     - With every pin on the base's shape, the final slice's global
+       placement moved the transmit word register and the transmit
+       generator into the corner above the SRAM column, and the repair on
+       global routes found 1,254 nets for 1,039 tracks out of it (run 21).
+     - high
+     - The final revision's global placement holds the corner to 25 % of
+       cells; the base has no cap and keeps its signed-off layout.
+     - The final slice's routing with no marker and every pin at the base's
+       place (runs 22 and 23).
+   * - F6
+     - The repair on global routes pads some port inputs for more hold than
+       the extracted wires ask, and those ends then miss setup (the final
+       slice's shim_tx_data[78]: -15.1 ps of setup beside 24.4 ps of hold
+       slack at FF, run 22).
+     - medium
+     - The eco rounds take surplus padding off ends that miss setup, in
+       trials that keep hold at the margin.
+     - The final slice's eco rounds (run 23: -45.4 to -4.2 ps). Still open:
+       -4.2 ps on shim_rx_ready to u_rx.u_queue.count[1].
+   * - F7
+     - The final slice's transmit input register's gated branch arrives
+       14.1 ps after the mean register arrival at FF on the extracted routes,
+       though 1.8 ps ahead of it on the tree's estimates: its clock gate
+       stands 33 um from the leaf buffer that drives it. The shim ports
+       count from the mean, so the lateness is paid for in hold padding.
+     - high
+     - Open: build the gate's branch from a tap beside it during the tree.
+     - Run record of runs 22, 23 and 25; signoff/pending.
+   * - F8
+     - The skew among the partitions' clock pins at FF is 6.6 ps against the
+       5.0 ps share of the boundary budget that the target check gives the
+       pins; the check had not been run on these layouts before run 24.
+     - low
+     - Open: the flat timing check passes with +13.7 ps of hold across the
+       boundaries at FF; balancing the pins needs a rebuild of the top.
+     - Target check in `make signoff` (run 24); signoff/pending.
    * - F1
      - The slice's grid landed on the SRAMs' 96 nm M4 supply bars with pads
        as tall as the bars, an even multiple of the 24 nm M4 width. The

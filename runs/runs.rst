@@ -451,3 +451,57 @@ standard cell area without fill, decap and taps.
      - 1,254 nets for 1,039 tracks
      - n/a
      - 3,549 (placed)
+   * - 22
+     - slice (final), corner capped at 40 %
+     - final
+     - +0.6
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 65.7 % utilization
+   * - 22
+     - slice (final), corner capped at 25 %
+     - final
+     - -15.1
+     - -141.8
+     - +2.1
+     - 0
+     - 0
+     - 66.3 % utilization
+   * - 23
+     - slice (final), cap 25 %, gated generators, trim of padding
+     - final
+     - -4.2
+     - -4.2
+     - +1.0
+     - 0
+     - 0
+     - 3,874
+   * - 23
+     - courser (final)
+     - final, hand-off views
+     - +44.8
+     - 0
+     - +5.1
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,093
+   * - 24
+     - all three levels (base), clean clone
+     - sign-off, SIGNOFF PASS at every level
+     - +14.1, +4.8, +48.1
+     - 0
+     - +5.4, +2.8, +5.0
+     - 0
+     - 0
+     - 6,633, 3,252, 1,124
+   * - 25
+     - slice (final), cap 40 % on run 23's RTL and eco stage
+     - eco round 1, stopped
+     - -3.3 (routed)
+     - n/a
+     - -80.6 (routed)
+     - 0
+     - 176 after 35 router iterations
+     - n/a

@@ -14,7 +14,7 @@ instance slice placed four times, with 16 SRAM macros in all.
 
 The picture shows the routed top of run 19 with the five partitions as their
 abstracts, drawn by `make picture` from the routed DEF. The final
-revision's run 19 layouts are in `doc/images/final_courser.png` and
+revision's run 23 layouts are in `doc/images/final_courser.png` and
 `doc/images/final_slice.png`.
 
 Two revisions are built from one tree: the base, and the final revision,
@@ -22,55 +22,56 @@ which adds the PRBS31 test pattern units to every slice (Interface
 Specification, section 9). `make` builds the base in `build/` and `make
 REVISION=final` the final in `build/final`, on the base's aligner.
 
-**Base revision.** Every check of every level has passed, but the top has
-no single whole run that passed. The aligner (runs 17 and 20) and the slice
-(run 20) gave SIGNOFF PASS. The top's whole run (run 20) passed 28 checks,
-DRC and LVS among them, and failed `levels` alone, because the aligner GDS
-that it read had been streamed again in that clone and no run of the
-aligner had judged that file yet. After the aligner's own run on that GDS
-(SIGNOFF PASS), `signoff run signoff/courser.toml --only levels` passed. The
-own checks pass on run 19's layouts: the floorplan and routed gates, flat
-timing in both modes at SS and FF, and the macro placement of the final
-against the base. The aligner's routed utilization of 60.6 % stays open
-against its 60 % target.
+**Base revision.** Every level gives SIGNOFF PASS in one whole run of
+`make signoff` from a clean clone (run 24, commit 2cb16b6): the aligner, the
+slice and the top in turn, the top's `levels` check among its 29 passed
+checks. Rebuilt at the later commits, every level's DEF is byte for byte run
+24's. Of the own checks that `make signoff` runs afterwards, the floorplan
+and scan, scan shift, reset and flat timing checks pass, and the target
+check misses two items, both open in `signoff/pending`: the aligner's
+routed utilization (60.6 % against 60 %), and the skew among the
+partitions' clock pins at FF (6.6 ps against the 5.0 ps share of the
+boundary budget that the check gives the pins; the flat check times the
+hops themselves with +13.7 ps of hold across the boundaries).
 
 **Final revision.** Its RTL, model and bench runs pass in both revisions,
 and with every test pattern unit off it matches the base at every port in
 every cycle of the base's bench runs (`make compare-revisions`, which CI
-does not run). Its layout
-is not closed. In run 19, with its own clock, reset and scan pins, it routed
-at every level inside the base's outlines with the base's macro placement,
-and the flat timing check passed in both modes at SS and FF, but its slice
-routed at 66.5 % against the 64 % ceiling in the widest outline that the
-slice's limit allows. With every pin on the base's shape, as the frozen
-check asks, its slice does not route (run 21). Both stay open in
-`signoff/pending`, and its sign-off has not run. The comparison with the
-base is the run record "Run 19: the final revision against the base" in
-`runs/`.
+does not run). Its slice now routes inside the base's outline with all of
+its 2,588 pins at the base's place and no router marker (run 23): global
+placement holds the corner above the SRAM column to 25 % of cells in the
+final revision, where the transmit word register and the test pattern units
+had crowded the left edge's chain pairs out of their only way into the
+logic (run 21). It is not closed: it misses setup at SS by 4.2 ps in the
+flow's extracted timing, and it routes at 65.5 % against the 64 % ceiling.
+The cause of the setup miss is a late clock branch of the shim transmit
+input register on the extracted routes (the run record "Runs 22, 23 and
+25"). Both stay open in `signoff/pending`. The final's sign-off has not
+been run to a pass; what ran is in the run record.
 
-Release 1.0 is not declared: the final revision has no layout inside the
-base's outline with the base's pins, and is not signed off.
+Release 1.0 is not declared: the final revision is not signed off.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, which are
 recorded in `runs/`. Sign-off figures come from `signoff run` on each level
 (`build/signoff/LEVEL/report.json`, with the main figures kept in
-`runs/signoff.csv`, which `signoff run --record` writes). Run 20 is the
-whole sign-off of the base's slice and top on run 19's layouts, and the
-aligner's comes from run 17, whose aligner layout is the same. All timing
+`runs/signoff.csv`, which `signoff run --record` writes). Run 24 is the
+base's whole sign-off from a clean clone, on layouts byte for byte those of
+run 19, and gave the same figures as runs 17 and 20 (the top's power
+aside). The final revision's figures come from run 23. All timing
 rests on the SRAMs' typical-only views, which sign-off derates by 10 % each
 way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +4.8 ps, top +48.1 ps; flat: base +19.7 ps, final +16.9 ps | sign-off runs 17 and 20, flat timing check on run 19 |
-| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +2.8 ps, top +5.0 ps; flat at FF: base +5.3 ps (+13.7 ps across boundaries), final +5.2 ps (+14.8 ps) | runs 17, 19 and 20 |
-| Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +17.9 and +16.0 ps, ring_req_in +19.3 and +19.5 ps, ring_rsp_in +58.1 and +51.0 ps | run 19, flat timing check |
-| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 20 |
-| Scan shift | 100 MHz | met in every level's shift mode at sign-off | runs 17 and 20 |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +4.8 ps, top +48.1 ps; final slice -4.2 ps in the flow's extracted timing, against its shim port budget (open); flat: base +19.7 ps, final +5.6 ps | sign-off run 24, flat timing check on runs 19 and 23 |
+| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +2.8 ps, top +5.0 ps; flat at FF: base +5.3 ps (+13.7 ps across boundaries), final +5.0 ps (+19.4 ps) | runs 19, 23 and 24 |
+| Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +17.9 and +19.6 ps, ring_req_in +19.3 and +19.4 ps, ring_rsp_in +58.1 and +66.6 ps | runs 19 and 23, flat timing check |
+| Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 24 |
+| Scan shift | 100 MHz | met in every level's shift mode at sign-off | run 24 |
 | Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 17 and 20 |
-| Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.8 %, final slice 66.5 % (open), aligner 60.6 % (open) | run 19, target check |
+| Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.8 %, final slice 65.5 % (open), aligner 60.6 % (open) | runs 19 and 23, target check |
 | Channels between partitions | at most 12 um | 12.0 um | run 19, floorplan check |
 | Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.21 %, slice 0.36 %, top 0.97 % | runs 17 and 20, sign-off |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
@@ -90,7 +91,7 @@ as the flow's area report and the target check do.
 | Level | Die (um) | Die (um2) | Core (um2) | Utilization, routed | Run |
 |---|---|---|---|---|---|
 | courser_aligner | 98 x 115 | 11,270 | 11,012 | 60.6 % (placed 58.9 %) | runs 15 to 19 |
-| courser_slice | 69.936 x 160 | 11,190 | 10,922 | base 59.8 % (placed 56.2 %), final 66.5 % (placed 62.5 %) | run 19 |
+| courser_slice | 69.936 x 160 | 11,190 | 10,922 | base 59.8 % (placed 56.2 %), final 65.5 % | runs 19 and 23 |
 | courser | 395.984 x 307 box less a 270.8 x 110 notch (24.5 % of the box) | 121,567 box, 91,779 L | | | run 19 |
 
 ## Size
@@ -100,11 +101,11 @@ table below gives both. LANES is 4, which gives the slice count nearest its
 estimate (LANES = 2 gives 10,934 cells and LANES = 3 gives 11,397). No logic
 was added or removed to approach an estimate.
 
-| Level | Estimate | Synthesized, base | Synthesized, final | Routed, base (run 19) | Routed, final (run 19) |
+| Level | Estimate | Synthesized, base | Synthesized, final | Routed, base (run 19) | Routed, final (run 23) |
 |---|---|---|---|---|---|
 | courser_aligner | 55,000 | 33,230 | the base's | 38,554 | the base's |
-| courser_slice, each of four | 58,000 | 11,705 | 16,223 | 20,432 | 25,263 |
-| courser, own cells | 25,000 | 3,143 | 3,143 | 9,354 | 8,907 |
+| courser_slice, each of four | 58,000 | 11,705 | 16,275 | 20,432 | 24,357 |
+| courser, own cells | 25,000 | 3,143 | 3,143 | 9,354 | 8,838 |
 
 ## Building and testing
 
