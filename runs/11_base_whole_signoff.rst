@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run 24: the base's whole sign-off from a clean clone
-==================================================
+====================================================
 
 Run 24 is `make -j2 THREADS=4 signoff SIGNOFF_OPTIONS=--record` in a clean
 clone of commit 2cb16b6. The flow built every level again from the committed
@@ -17,20 +17,21 @@ levels check passed within the whole run:
    PASS  levels       2 of 2 items passed, 0 s
    SIGNOFF PASS courser: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-==================  ==========  ==========  ==========
-Figure              Aligner     Slice       Top
-==================  ==========  ==========  ==========
-Setup at SS         +14.1 ps    +4.8 ps     +48.1 ps
-Hold, worst corner  +5.4 ps     +2.8 ps     +5.0 ps
-Static IR drop      0.21 %      0.36 %      0.97 %
-Power               52.9 mW     48.0 mW     253.7 mW
-Cell area           6,633 um2   3,252 um2   1,124 um2
-Lines / branches    99.5 / 99.4 %  99.4 / 99.4 %  98.8 / 98.8 %
-DRC windows         36 of 120   36 of 112   248 of 1,240
-==================  ==========  ==========  ==========
+==================  ==============  ==============  ==============
+Figure              Aligner         Slice           Top
+==================  ==============  ==============  ==============
+Setup at SS         +14.1 ps        +4.8 ps         +48.1 ps
+Hold, worst corner  +5.4 ps         +2.8 ps         +5.0 ps
+Static IR drop      0.21 %          0.36 %          0.97 %
+Power               52.9 mW         48.0 mW         253.7 mW
+Cell area           6,633 um2       3,252 um2       1,124 um2
+Lines / branches    99.5 / 99.4 %   99.4 / 99.4 %   98.8 / 98.8 %
+DRC windows         36 of 120       36 of 112       248 of 1,240
+==================  ==============  ==============  ==============
 
-The top's DRC took 52 minutes and its LVS 39. Its 220,249 markers lie in 16
-rules that stock blocks break too, as in run 20. The top's power reads
+The top's DRC ended 52 minutes and its LVS 39 minutes into its run. Its
+220,249 markers lie in 16 rules that stock blocks break too, as in run 20.
+The top's power reads
 253.7 mW where run 20 read 200.8 mW on the same layout; the cause was not
 looked into, and the figure is a sign-off estimate at its default activity.
 

@@ -1,6 +1,6 @@
-=======================================================================
-Runs 22, 23 and 25: the final revision with every pin on the base's shape
-=======================================================================
+=============================================================================
+Runs 22, 23, 25 and 26: the final revision with every pin on the base's shape
+=============================================================================
 
 Run 21 placed the final revision's slice with every pin on the base's shape
 and could not route it: after the repair on global routes, 1,254 nets had to
@@ -39,17 +39,17 @@ after global placement (kept, it fails the placement check on the fixed end
 caps under it). Both caps routed with no router marker and every pin on the
 base's shape:
 
-==========================  ================  ================
-Run 22, final slice         Cap 40 %          Cap 25 %
-==========================  ================  ================
-Global route, second pass   3,904 edges over  4,009 edges over
-                            adjusted capacity adjusted capacity
-                            by 4,171 tracks,  by 4,567 tracks,
-                            none over real    none over real
-Setup after the eco stage   +0.6 ps           -15.1 ps
-Hold after the eco stage    +1.7 ps           +2.1 ps
-Utilization, routed         65.7 %            66.3 %
-==========================  ================  ================
+==========================  ====================  ====================
+Run 22, final slice         Cap 40 %              Cap 25 %
+==========================  ====================  ====================
+Global route, second pass   3,904 edges over      4,009 edges over
+                            adjusted capacity by  adjusted capacity by
+                            4,171 tracks, none    4,567 tracks, none
+                            over real capacity    over real capacity
+Setup after the eco stage   +0.6 ps               -15.1 ps
+Hold after the eco stage    +1.7 ps               +2.1 ps
+Utilization, routed         65.7 %                66.3 %
+==========================  ====================  ====================
 
 Both ran on the drop's RTL of run 19 and the eco stage of two rounds. The
 cap of 25 % was committed: its second global route was the one read first,
@@ -138,6 +138,58 @@ ps. Flat timing finds no miss inside the slices: the slice's 4.2 ps miss is
 against the shim port budget of its own constraints (420 ps of the cycle to
 shim_rx_ready), and the top's real path to that pin leaves more.
 
+On run 23's final layouts, `make REVISION=final check-floorplan check-scan
+check-reset check-targets` passed the floorplan and scan checks (8, 11 and 12
+items), the scan shift simulation through every chain (19, 15 and 71 items)
+and the reset simulation (8 items at each level). The target check passed
+the SLVT shares, the channels and the skew among the partitions' clock pins
+(6.0 ps at SS, 2.4 ps at FF), and failed the slice's utilization (65.5 %
+against 64 %), the aligner's (60.6 %, the base's layout), and the IR drop
+shares, which read sign-off reports that the build folder of that run did
+not hold.
+
+Run 26: the final slice's sign-off
+==================================
+
+`signoff run signoff/slice_final.toml --record` ran on run 23's slice, in
+run 24's clone at commit 6ca5b6a, with the base's DEF as the frozen start.
+It passed 26 checks, among them frozen (ports, pins, pin order and outline
+against the base), drc, lvs, ir, equiv, bench, mutants and coverage, and
+failed three:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 167 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: shim_rx_ready
+   FAIL  slack        34 of 36 items passed, 173 s
+           fail setup/func/SS: -0.004445 ns (at least 0), shim_rx_ready to u_rx.u_queue.count[1]$_SDFF_PP0_/D; 2 of 12483 endpoints miss, by 0.00463 ns in all
+           fail hold/func/FF: -0.001166 ns (at least 0), shim_tx_data[9] to u_tx.input_block[9]$_DFF_P_/D; 24 of 12483 endpoints miss, by 0.009734 ns in all
+   FAIL  clocks       9 of 10 items passed, 1059 s
+           fail port_skew/func/SS/core_clk: 0.041241 ns (at most 0.03546), u_rx.outstanding[2]$_SDFF_PP0_/CLK at 0.2744, mean 0.2331; 5 of 1775 port registers over
+   SIGNOFF FAIL slice-final (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The setup figure is the flow's within 0.2 ps; the hold misses, 1.2 ps at
+worst, lie on the shim transmit inputs, where the flow read +1.0 ps. The
+port buffer of shim_rx_ready was lost after the tree: on the placed DEF the
+port drives its buffer alone, and from the tree stage on the setup repair
+had connected a rebuilt gate (remap4836) to the port net itself. The port
+skew check finds five shim port registers clocked more than 35.5 ps after
+the mean at SS. Power reads 50.3 mW (base 48.0 mW), IR drop 0.36 %, lines
+and branches 99.6 and 99.0 %, mutants 90.0 % (control 95.0 %). Four
+mutants survive, which the mutants check notes while it passes:
+
+- rtl/slice/courser_slice_prbs_counter.sv:23, the receive lock-loss
+  counter's high_full inverted;
+- rtl/common/courser_sram_64x256.sv:14, the transmit SRAM's write enable
+  stuck at 1 (also a survivor of the base);
+- rtl/slice/courser_slice_prbs_checker.sv:40, a term of the receive
+  checker's first adder stage stuck at 1;
+- rtl/slice/courser_slice_prbs_counter.sv:22, bit 12 of the transmit
+  lock-loss counter inverted in its increment.
+
+No better test was written for them in this run; they stay listed as the
+bench's weaknesses.
+
 Run 25: the cap of 40 % again, on run 23's RTL and eco stage
 =============================================================
 
@@ -150,9 +202,10 @@ was stopped there, and its cause was not looked into.
 Not done
 ========
 
-- The final slice misses setup by 4.2 ps in the flow's extracted timing,
-  after three different attempts (runs 22, 23 and 25). It stays open in
-  signoff/pending with that figure and the late transmit input branch as
-  its cause. Building the gate's branch from a tap beside it, during the
+- The final slice misses setup by 4.4 ps and hold by 1.2 ps at sign-off,
+  with a port buffer lost and five port registers clocked late, after three
+  different attempts (runs 22, 23 and 25). It stays open in signoff/pending
+  with those figures and the late transmit input branch as the cause of the
+  timing misses. Building the gate's branch from a tap beside it, during the
   tree, is the next step, and it needs the final's tree only.
 - The final's utilization, 65.5 % routed, misses the 64 % ceiling.

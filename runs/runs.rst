@@ -505,3 +505,12 @@ standard cell area without fill, decap and taps.
      - 0
      - 176 after 35 router iterations
      - n/a
+   * - 26
+     - slice (final)
+     - sign-off, SIGNOFF FAIL (slack, clocks, electrical)
+     - -4.4
+     - -4.6
+     - -1.2
+     - 0
+     - 0
+     - 3,874

@@ -45,9 +45,13 @@ had crowded the left edge's chain pairs out of their only way into the
 logic (run 21). It is not closed: it misses setup at SS by 4.2 ps in the
 flow's extracted timing, and it routes at 65.5 % against the 64 % ceiling.
 The cause of the setup miss is a late clock branch of the shim transmit
-input register on the extracted routes (the run record "Runs 22, 23 and
-25"). Both stay open in `signoff/pending`. The final's sign-off has not
-been run to a pass; what ran is in the run record.
+input register on the extracted routes (the run record "Runs 22, 23, 25 and
+26"). The slice's sign-off (run 26) passed 26 checks, the frozen check of
+its ports, pins, pin order and outline against the base among them, and
+failed slack (setup -4.4 ps, hold -1.2 ps on the shim inputs), clocks (five
+shim port registers clocked late) and electrical (the setup repair after
+the tree joined logic to the shim_rx_ready port net past its port buffer).
+All of these stay open in `signoff/pending`.
 
 Release 1.0 is not declared: the final revision is not signed off.
 
