@@ -147,3 +147,29 @@ u_slice0 had been caught by the stall run only through the timing of its
 staggered shim starts, and it survived once when the slow transmit shim
 shifted that timing. The receive pause of instance 0 now catches it by
 design. Every level still meets its bars.
+
+4. Final revision, run 26
+=========================
+
+The slice's sign-off on the final revision (run 26) drew its own mutants and
+passed the mutant check at 90.0 % (control 95.0 %) with four survivors. No
+test has been written for them yet, so each stands as a weakness of the
+bench:
+
+=============================================  ===========================================
+Survivor                                       Mutation
+=============================================  ===========================================
+courser_slice_prbs_counter.sv:23               the receive lock-loss counter's high_full
+                                               inverted
+courser_sram_64x256.sv:14                      the transmit SRAM's write enable stuck at 1,
+                                               as in the base
+courser_slice_prbs_checker.sv:40               a term of the receive checker's first adder
+                                               stage stuck at 1
+courser_slice_prbs_counter.sv:22               bit 12 of the transmit lock-loss counter
+                                               inverted in its increment
+=============================================  ===========================================
+
+The two counter mutants act only once a lock-loss count passes 511, when
+the low nine bits carry, which no bench run that sign-off draws reaches; the saturation run, which preloads
+the counters, runs under `make bench` only. Why the checker's adder mutant
+survives the checker runs was not looked into.
