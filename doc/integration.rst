@@ -108,7 +108,11 @@ direction, for a field test of the link. Both have the same outline, ports,
 pin positions and macro placement, and the same aligner layout, so either
 drops into the same place. ``make`` builds the base revision's views in
 ``build/handoff`` and ``make REVISION=final`` the final revision's in
-``build/final/handoff``.
+``build/final/handoff``. In run 23 the final's slice and top kept every pin
+and macro of the base, and sign-off's frozen check passed on the slice (run
+26), but the final's slice misses its sign-off on timing, port clock skew
+and one port buffer, so its views are not yet fit for integration (README,
+and the run record of runs 22 to 26).
 
 The final revision adds no port. Its registers sit on each slice's ring node,
 at the offsets below within the slice's window (0x200 for u_slice0 up to
