@@ -25,8 +25,9 @@ REVISION=final` the final in `build/final`, on the base's aligner.
 **Base revision.** Every level gives SIGNOFF PASS in one whole run of
 `make signoff` from a clean clone (run 24, commit 2cb16b6): the aligner, the
 slice and the top in turn, the top's `levels` check among its 29 passed
-checks. Rebuilt at the later commits, every level's DEF is byte for byte run
-24's. Of the own checks that `make signoff` runs afterwards, the floorplan
+checks. The layout changes of the final revision leave the base alone:
+rebuilt at commit cf0c5b3 every level's final DEF, and at commit 6ca5b6a
+every level's DEF after the eco stage, is byte for byte run 24's. Of the own checks that `make signoff` runs afterwards, the floorplan
 and scan, scan shift, reset and flat timing checks pass, and the target
 check misses two items, both open in `signoff/pending`: the aligner's
 routed utilization (60.6 % against 60 %), and the skew among the
