@@ -190,6 +190,25 @@ mutants survive, which the mutants check notes while it passes:
 No better test was written for them in this run; they stay listed as the
 bench's weaknesses.
 
+The final's top was then signed off in the same clone (`signoff run
+signoff/courser_final.toml --record`), with the base's top as the frozen
+start. It passed 29 checks, frozen, drc (248 of 1,240 windows), lvs, slack,
+clocks and electrical among them, and failed levels alone, because the
+slice's own run had failed:
+
+.. code-block:: text
+
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail courser_slice: /var/cache/so-base3/final/signoff/slice/report.json says FAIL
+   SIGNOFF FAIL courser-final (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+Its setup reads +46.1 ps at SS, hold +3.1 ps, IR drop 0.97 % and power
+262.7 mW. The mutant check passed and noted five survivors: u_crossing's
+acknowledge synchronizer (courser_crossing.sv:83) and u_ahb_slave's
+wdata_enable (courser_ahb_slave.sv:154), as in the base, two bits of a
+transmit lock-loss counter (courser_slice_prbs_counter.sv:22 and 35) and a
+high bit of a shim block counter (courser_slice_counter.sv:18).
+
 Run 25: the cap of 40 % again, on run 23's RTL and eco stage
 =============================================================
 

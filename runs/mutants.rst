@@ -173,3 +173,11 @@ The two counter mutants act only once a lock-loss count passes 511, when
 the low nine bits carry, which no bench run that sign-off draws reaches; the saturation run, which preloads
 the counters, runs under `make bench` only. Why the checker's adder mutant
 survives the checker runs was not looked into.
+
+The final's top (run 26) passed its mutant check with five survivors:
+courser_crossing.sv:83 (the acknowledge synchronizer's second stage stuck at
+0 in release_wait) and courser_ahb_slave.sv:154 (wdata_enable inverted),
+both also survivors of the base, two bits of a transmit lock-loss counter
+(courser_slice_prbs_counter.sv:22 and 35) and bit 21 of a transmit shim
+block counter (courser_slice_counter.sv:18), which no bench run counts up
+to. No test was written for them in this run.

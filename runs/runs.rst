@@ -514,3 +514,12 @@ standard cell area without fill, decap and taps.
      - 0
      - 0
      - 3,874
+   * - 26
+     - courser (final)
+     - sign-off, SIGNOFF FAIL (levels, from the slice)
+     - +46.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 1,093

@@ -52,7 +52,9 @@ its ports, pins, pin order and outline against the base among them, and
 failed slack (setup -4.4 ps, hold -1.2 ps on the shim inputs), clocks (five
 shim port registers clocked late) and electrical (the setup repair after
 the tree joined logic to the shim_rx_ready port net past its port buffer).
-All of these stay open in `signoff/pending`.
+All of these stay open in `signoff/pending`. The final's top (run 26) passed
+29 checks, frozen, DRC and LVS among them, with setup +46.1 ps and hold
++3.1 ps, and failed only `levels`, because the slice's run had failed.
 
 Release 1.0 is not declared: the final revision is not signed off.
 
