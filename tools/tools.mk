@@ -17,8 +17,9 @@ PNR          := laypnr $(PNR_OPTIONS) -threads $(THREADS)
 SIM          := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQUIV        := eqcheck
 
-# Hooks that the layout scripts may source
+# Hooks that the layout scripts source, in a list of absolute paths
 PNR_TOOL_FILES := $(filter-out $(SYNTH_SCRIPT),$(wildcard $(TOOLS_DIR)/*.tcl))
+export LAYOUT_HOOKS := $(abspath $(PNR_TOOL_FILES))
 
 # Version lines for the content stamps
 SYNTH_VERSION := $(SYNTH) --version
