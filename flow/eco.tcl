@@ -108,16 +108,16 @@ proc trim_hold_padding {} {
         break
       }
       set hold_floor [expr {min([worst_slack -min], $::eco_hold_margin)}]
-      begin_trial
+      trial_begin
       remove_buffers [list $inst_name]
       if {[get_property [get_pins $end_pin] slack_max] > $setup_before
           && [worst_slack -min] >= $hold_floor
           && [get_property [get_pins $end_pin] slack_min] >= $::eco_hold_margin} {
-        end_trial -keep
+        trial_keep
         incr removed
         continue
       }
-      end_trial -undo
+      trial_undo
       # A delay cell that cannot go may still give way to a faster one.
       set inst [$block findInst $inst_name]
       set step [lsearch -exact $::hold_trim_ladder [[$inst getMaster] getName]]
@@ -125,16 +125,16 @@ proc trim_hold_padding {} {
         continue
       }
       foreach master [lrange $::hold_trim_ladder [expr {$step + 1}] end] {
-        begin_trial
+        trial_begin
         replace_cell $inst_name $master
         if {[get_property [get_pins $end_pin] slack_max] > $setup_before
             && [worst_slack -min] >= $hold_floor
             && [get_property [get_pins $end_pin] slack_min] >= $::eco_hold_margin} {
-          end_trial -keep
+          trial_keep
           incr swapped
           break
         }
-        end_trial -undo
+        trial_undo
       }
     }
   }

@@ -39,6 +39,15 @@ if {[info exists ::env(THREADS)]} {
 }
 set_thread_count $threads
 
+# Commands of the layout tool's own, such as trial edits, come from hooks
+# that the make include names.
+if {![info exists ::env(LAYOUT_HOOKS)]} {
+  error "LAYOUT_HOOKS is not set; run the stage through make"
+}
+foreach hook $::env(LAYOUT_HOOKS) {
+  source $hook
+}
+
 # ------------------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------------------
