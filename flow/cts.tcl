@@ -130,6 +130,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A level may give each SRAM a clock buffer of its own beside that leaf's
+# buffer, on the leaf buffer's input net, for one revision (settings). On
+# the leaf net itself the SRAM's pin and its wire load the leaf: in the final
+# revision's slice the 64x21 SRAMs' wires took their leaves to 44 and 54 fF,
+# and the registers there, shim port registers among them, were clocked up
+# to 41 ps after the mean at SS (run 26).
+set sram_clock_buffered [expr {[info exists sram_clock_buffer]
+  && [dict exists $sram_clock_buffer $revision] && [dict get $sram_clock_buffer $revision]}]
+set sram_clock_buffers {}
 set band [$block findGroup sram_read_band]
 foreach sram $srams {
   set pin [$sram findITerm clk]
@@ -146,8 +155,53 @@ foreach sram $srams {
   if {$nearest eq ""} {
     error "no register on the ungated clock tree for [$sram getName]"
   }
-  $pin connect [[$nearest findITerm CLK] getNet]
-  puts "cts: [$sram getName] clocked from [[[$nearest findITerm CLK] getNet] getName]"
+  set leaf [[$nearest findITerm CLK] getNet]
+  set driver [$leaf getFirstOutput]
+  if {$sram_clock_buffered && $driver ne "NULL"
+      && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    # A buffer of its own beside the leaf buffer, on the same input net
+    set leaf_buffer [$driver getInst]
+    $pin connect [[$leaf_buffer findITerm A] getNet]
+    set place [$leaf_buffer getLocation]
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+      -load_pins [get_pins [$sram getName]/clk] \
+      -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]] \
+      -buffer_name sram_clock_[llength $sram_clock_buffers] \
+      -net_name sram_clock_net_[llength $sram_clock_buffers]
+    lappend sram_clock_buffers [$sram getName]
+    puts "cts: [$sram getName] clocked by a buffer of its own beside [$leaf_buffer getName]"
+  } else {
+    $pin connect $leaf
+    puts "cts: [$sram getName] clocked from [$leaf getName]"
+  }
+}
+
+# A level may give named clock gates a buffer of their own beside their leaf
+# buffer, on that buffer's input net, for one revision (settings). A gate
+# on a loaded leaf with a long wire clocks its registers late, and shim
+# input registers behind it then need more hold padding than their setup
+# budget allows (run 27).
+if {[info exists cts_gate_buffers] && [dict exists $cts_gate_buffers $revision]} {
+  set added 0
+  foreach name [dict get $cts_gate_buffers $revision] {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      error "no clock gate $name"
+    }
+    set pin [$gate findITerm CLK]
+    set leaf_buffer [[[$pin getNet] getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+      error "$name is not clocked from a leaf buffer"
+    }
+    $pin disconnect
+    $pin connect [[$leaf_buffer findITerm A] getNet]
+    set place [$leaf_buffer getLocation]
+    insert_buffer -buffer_cell $cts_gate_buffer -load_pins [get_pins $name/CLK] \
+      -location [list [microns [lindex $place 0]] [microns [lindex $place 1]]] \
+      -buffer_name gate_clock_$added -net_name gate_clock_net_$added
+    puts "cts: $name clocked by a buffer of its own beside [$leaf_buffer getName]"
+    incr added
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -264,6 +318,7 @@ if {[info exists cts_pin_buffers]} {
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers
 repair_hold $hold_margin
 
 # Hold buffers in front of SRAM inputs join the read register band, which is

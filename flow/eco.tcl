@@ -80,6 +80,15 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
 set hold_trim_ladder {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
   BUFx2_ASAP7_75t_L}
 
+# An end is a register pin or an output port.
+proc end_slack {name property} {
+  set end [get_pins -quiet $name]
+  if {$end eq ""} {
+    set end [get_ports $name]
+  }
+  return [get_property $end $property]
+}
+
 proc trim_hold_padding {} {
   set block [ord::get_db_block]
   # Names first: a path's pins go with a removed buffer.
@@ -103,16 +112,16 @@ proc trim_hold_padding {} {
       if {$inst eq "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         continue
       }
-      set setup_before [get_property [get_pins $end_pin] slack_max]
+      set setup_before [end_slack $end_pin slack_max]
       if {$setup_before >= 0} {
         break
       }
       set hold_floor [expr {min([worst_slack -min], $::eco_hold_margin)}]
       trial_begin
       remove_buffers [list $inst_name]
-      if {[get_property [get_pins $end_pin] slack_max] > $setup_before
+      if {[end_slack $end_pin slack_max] > $setup_before
           && [worst_slack -min] >= $hold_floor
-          && [get_property [get_pins $end_pin] slack_min] >= $::eco_hold_margin} {
+          && [end_slack $end_pin slack_min] >= $::eco_hold_margin} {
         trial_keep
         incr removed
         continue
@@ -127,9 +136,9 @@ proc trim_hold_padding {} {
       foreach master [lrange $::hold_trim_ladder [expr {$step + 1}] end] {
         trial_begin
         replace_cell $inst_name $master
-        if {[get_property [get_pins $end_pin] slack_max] > $setup_before
+        if {[end_slack $end_pin slack_max] > $setup_before
             && [worst_slack -min] >= $hold_floor
-            && [get_property [get_pins $end_pin] slack_min] >= $::eco_hold_margin} {
+            && [end_slack $end_pin slack_min] >= $::eco_hold_margin} {
           trial_keep
           incr swapped
           break
@@ -150,6 +159,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   trim_hold_padding
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering
+  restore_port_buffers
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only \
     -max_buffer_percent $hold_buffer_percent

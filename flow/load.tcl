@@ -154,6 +154,49 @@ proc repair_hold {margin args} {
   set_dont_use $::hold_cells
 }
 
+# Every switching input keeps the buffer or inverter that placement and
+# repair put behind it, which the level's timing views and sign-off's
+# electrical check expect. Setup repair may rebuild logic onto the port net
+# itself, past that buffer (run 26: a remapped gate on the slice's
+# shim_rx_ready). Loads on an input's net other than buffers and inverters go
+# behind a new port buffer. Clock inputs keep their tree.
+proc restore_port_buffers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set block [ord::get_db_block]
+  set restored 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} {
+      continue
+    }
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]
+          && ![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set box [$port getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $loads] \
+      -location [list [microns [$box xMin]] [microns [$box yMin]]] \
+      -buffer_name port_buffer_$restored -net_name port_buffer_net_$restored
+    puts "port buffer: [llength $loads] loads of [$port getName] behind a new buffer"
+    incr restored
+  }
+  return $restored
+}
+
 # Setup repair adds its new cells to the group of the cell they drive from,
 # so inverters can land in the SRAM read band. Members other than flops and
 # buffers leave the group, and the next legalization moves them out.

@@ -20,6 +20,7 @@ write_db $build_dir/4_groute.odb
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers
 repair_hold $route_hold_margin {*}$route_hold_options
 
 # Some inputs end with more hold buffers than the routed clock needs, and
@@ -27,6 +28,7 @@ repair_hold $route_hold_margin {*}$route_hold_options
 # at FF and missed setup by 10 ps). A second round of setup repair wins part
 # of that back, and hold is repaired once more.
 repair_timing -setup -setup_margin $setup_margin
+restore_port_buffers
 repair_hold $route_hold_margin {*}$route_hold_options
 
 detailed_placement

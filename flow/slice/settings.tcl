@@ -87,6 +87,25 @@ set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew        30
 
+# Each SRAM clock pin takes 25 fF. In the final revision the 64x21 SRAMs
+# joined leaves whose registers include shim port registers, and those were
+# clocked up to 41 ps after the mean at SS, over the port skew limit (run
+# 26). The final revision's SRAMs get a clock buffer of their own beside the
+# leaf buffer (cts.tcl). The base revision's leaves met the limits and are
+# signed off as they are.
+set sram_clock_buffer   {final 1}
+
+# The final revision's shim input and output registers sit behind two clock
+# gates that share one loaded leaf 33 um away. With the SRAMs off that leaf,
+# the input registers' late clock arrival at FF was still 22 ps past the
+# mean on the extracted routes, against 8 ps in the base, and their hold
+# padding took more than their setup budget (run 27). Each gate gets a clock
+# buffer of its own beside the leaf buffer (cts.tcl). With the input gate
+# alone the slice missed setup by 7.9 ps after the eco rounds (run 28), and
+# with both it met (run 29).
+set cts_gate_buffers    {final {u_tx.u_input_gate.u_icg u_rx.u_queue.u_output_gate.u_icg}}
+set cts_gate_buffer     BUFx12f_ASAP7_75t_L
+
 # Common mean latency of the partitions' registers at SS, the slice's own
 # tree, and the delay of one root buffer there
 set cts_insertion_target 233
