@@ -326,7 +326,11 @@ bench_top_courser   := courser_tb
 bench_dir_courser   := tb/top
 bench_base_courser  := workload offsets stall start_fill core_reset fabric_reset registers grants long_count
 bench_tests_courser := $(bench_base_courser) \
-                       $(if $(filter final,$(REVISION)),prbs_pattern prbs_checker prbs_enable prbs_traffic)
+                       $(if $(filter final,$(REVISION)),prbs_pattern prbs_checker prbs_enable prbs_traffic prbs_lock_loss)
+
+# Sign-off's bench takes the lock-loss run at its default of 520 groups, one
+# carry of the counters' low nine bits. This bench carries them past bit 12.
+bench_plusargs_prbs_lock_loss := +loss_groups=4100
 
 bench_top_aligner   := courser_aligner_tb
 bench_dir_aligner   := tb/aligner
@@ -346,7 +350,7 @@ bench:
 	@mkdir -p $(addprefix $(BUILD)/bench/,$(BENCHES))
 	@failed=0; \
 	$(foreach bench,$(BENCHES),$(foreach test,$(bench_tests_$(bench)), \
-	  if $(call sim_run,$(call bench_files,$(bench)),$(bench_top_$(bench)),$(BENCH_SEED)) +test=$(test) \
+	  if $(call sim_run,$(call bench_files,$(bench)),$(bench_top_$(bench)),$(BENCH_SEED)) +test=$(test) $(bench_plusargs_$(test)) \
 	    > $(BUILD)/bench/$(bench)/$(test).log 2>&1; \
 	  then echo "$(bench) $(test): pass"; else echo "$(bench) $(test): FAIL"; failed=1; fi;)) \
 	$(foreach test,$(bench_preload_courser), \
