@@ -188,7 +188,7 @@
       "+test=long_count",
       "+test=prbs_pattern,prbs_checker",
       "+test=prbs_enable",
-      "+test=prbs_traffic"
+      "+test=prbs_traffic,prbs_lock_loss"
     ],
     "instance": "dut.u_slice0"
   },
