@@ -148,36 +148,117 @@ staggered shim starts, and it survived once when the slow transmit shim
 shifted that timing. The receive pause of instance 0 now catches it by
 design. Every level still meets its bars.
 
-4. Final revision, run 26
-=========================
+4. Final revision
+=================
 
-The slice's sign-off on the final revision (run 26) drew its own mutants and
-passed the mutant check at 90.0 % (control 95.0 %) with four survivors. No
-test has been written for them yet, so each stands as a weakness of the
-bench:
+4.1 Survivors of run 26
+-----------------------
 
-=============================================  ===========================================
-Survivor                                       Mutation
-=============================================  ===========================================
-courser_slice_prbs_counter.sv:23               the receive lock-loss counter's high_full
-                                               inverted
-courser_sram_64x256.sv:14                      the transmit SRAM's write enable stuck at 1,
-                                               as in the base
-courser_slice_prbs_checker.sv:40               a term of the receive checker's first adder
-                                               stage stuck at 1
-courser_slice_prbs_counter.sv:22               bit 12 of the transmit lock-loss counter
-                                               inverted in its increment
-=============================================  ===========================================
+The final revision's sign-off (run 26) drew its own mutants. The slice
+passed the mutant check at 90.0 % (control 95.0 %) and the top met its bars,
+with the survivors below.
 
-The two counter mutants act only once a lock-loss count passes 511, when
-the low nine bits carry, which no bench run that sign-off draws reaches; the saturation run, which preloads
-the counters, runs under `make bench` only. Why the checker's adder mutant
-survives the checker runs was not looked into.
+=======  =========================================  ===========================================
+Level    Survivor                                   Mutation
+=======  =========================================  ===========================================
+slice    courser_slice_prbs_counter.sv:23           high_full of the receive lock-loss counter
+                                                    inverted
+slice    courser_slice_prbs_counter.sv:22           count[12] of the transmit lock-loss counter
+                                                    inverted at the input of its increment
+slice    courser_slice_prbs_checker.sv:40           in group 26 of the receive checker, one
+                                                    input of a carry term stuck at 1
+slice    courser_sram_64x256.sv:14                  write enable of the transmit SRAM stuck at
+                                                    1, as in the base
+courser  courser_slice_prbs_counter.sv:22           high_step[1] of u_slice3's transmit
+                                                    lock-loss counter inverted
+courser  courser_slice_prbs_counter.sv:35           count[9] of u_slice1's transmit lock-loss
+                                                    counter stuck at 0 while it holds
+courser  courser_slice_counter.sv:18                TX_SHIM_BLOCKS bit 21 of u_slice3 stuck at 0
+courser  courser_crossing.sv:83                     as in the base (section 2)
+courser  courser_ahb_slave.sv:154                   as in the base (section 2)
+=======  =========================================  ===========================================
 
-The final's top (run 26) passed its mutant check with five survivors:
-courser_crossing.sv:83 (the acknowledge synchronizer's second stage stuck at
-0 in release_wait) and courser_ahb_slave.sv:154 (wdata_enable inverted),
-both also survivors of the base, two bits of a transmit lock-loss counter
-(courser_slice_prbs_counter.sv:22 and 35) and bit 21 of a transmit shim
-block counter (courser_slice_counter.sv:18), which no bench run counts up
-to. No test was written for them in this run.
+The counter mutants act only once a lock-loss count passes 511 and the low
+nine bits carry, which no earlier bench run reached without a preload.
+
+4.2 Lock-loss run
+-----------------
+
+The bench run prbs_lock_loss reaches these counts with real traffic. Every
+transmit shim offers a PRBS31 stream in groups of eight blocks. The first
+four blocks of a group are clean and the last four carry 32 or more bit
+errors, at random over half or a quarter of the payload, and the first
+errored block of every sixteenth group carries exactly 32. The encoder is
+looped back to the decoder, so the receive checker of each slice sees the
+same data slots as its transmit checker. By the interface specification
+(section 9.4) each group then costs each checker exactly one loss of lock,
+every errored block is counted in full, and the clean blocks relock it
+before the next group. Each lock-loss counter must read the number of groups
+and each error counter the number of bits the shim flipped, and both
+checkers must be locked at the end.
+
+The run follows prbs_traffic in one bench run, because the lists hold twelve
+runs already. Sign-off's bench takes 520 groups, which carry the low nine
+bits once. ``make REVISION=final bench`` runs it with ``+loss_groups=4100``,
+so that the counters pass bit 12.
+
+=============  ======  =========  ===========================
+Groups         Losses  Cycles     Simulator time (top bench)
+=============  ======  =========  ===========================
+520            520     14,945     2.9 s
+4,100          4,100   106,953    16.6 s at 4,160 groups
+=============  ======  =========  ===========================
+
+The 4,100 groups stay out of sign-off's list, because the twelve runs
+already took 39.4 s and the gate simulation repeats every run eight times.
+A later draw on bits 10 to 12 of a lock-loss counter would therefore be
+caught by ``make bench`` but could survive sign-off's check.
+
+4.3 Mutated copies
+------------------
+
+Each survivor of section 4.1 that the run can reach was applied by hand to
+a scratch copy of the RTL, in the instance that the check had drawn, and
+the run was built with the sign-off's simulator. The run fails under every
+one of them and passes on the clean RTL.
+
+=========================================  ===========  ==============================================
+Mutant                                     Instance     Result of prbs_lock_loss at 520 groups
+=========================================  ===========  ==============================================
+courser_slice_prbs_counter.sv:23           u_slice0 rx  RX_PRBS_LOCK_LOSS reads 511
+courser_slice_prbs_counter.sv:22, bit 12   u_slice0 tx  TX_PRBS_LOCK_LOSS reads 4,616
+courser_slice_prbs_checker.sv:40           u_slice0 rx  RX_PRBS_ERRORS reads 199,806, expected 198,894
+courser_slice_prbs_counter.sv:22, bit 1    u_slice3 tx  TX_PRBS_LOCK_LOSS reads 1,544
+courser_slice_prbs_counter.sv:35           u_slice1 tx  TX_PRBS_LOCK_LOSS reads 8
+=========================================  ===========  ==============================================
+
+The checker mutant changes the count of group 26 only when two or three of
+payload bits 182 to 184 differ, at most one of bits 185 to 187 does, and
+the adder of bit 188 and the two low sums has no carry. No counted block of
+the earlier runs was of that kind, since the mutant survived them, and the
+random errored blocks of the new run hold many.
+
+4.4 Check runs after the new run
+--------------------------------
+
+The check was run again with ``signoff run signoff/slice_final.toml --only
+mutants -j 4 --out build/so_mut_slice``, with the same draw. It passed at
+96.7 % (29 of 30) and 100 % in control logic (20 of 20) in 220 s. The run
+test=prbs_traffic,prbs_lock_loss caught mutants 12, 18 and 91, and the
+one survivor is courser_sram_64x256.sv:14.
+
+=========  ======  =====  ===================================  =======
+Level      Before  After  Caught now by                        Time
+=========  ======  =====  ===================================  =======
+slice      4       1      prbs_traffic,prbs_lock_loss          220 s
+=========  ======  =====  ===================================  =======
+
+4.5 Survivors that remain
+-------------------------
+
+courser_sram_64x256.sv:14, courser_crossing.sv:83 and
+courser_ahb_slave.sv:154 stay for the reasons of section 2.
+courser_slice_counter.sv:18 needs 2^21 data blocks from one transmit shim.
+The shim delivers at most 0.311 blocks a cycle at the full line rate, so
+that takes 6.7 million cycles, about 20 minutes of the top bench at the
+5,000 to 6,500 cycles a second it runs at, and no test was written for it.
