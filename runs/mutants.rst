@@ -209,8 +209,11 @@ Groups         Losses  Cycles     Simulator time (top bench)
 4,100          4,100   106,953    16.6 s at 4,160 groups
 =============  ======  =========  ===========================
 
-The 4,100 groups stay out of sign-off's list, because the twelve runs
-already took 39.4 s and the gate simulation repeats every run eight times.
+The run test=prbs_traffic,prbs_lock_loss takes 4.4 s, 3.0 s more than
+prbs_traffic alone, so the twelve runs take about 42 s against the 40 s
+that sign-off's bench check aims at, and that check will note it. The 4,100
+groups stay out of sign-off's list, because the gate simulation repeats
+every run eight times.
 A later draw on bits 10 to 12 of a lock-loss counter would therefore be
 caught by ``make bench`` but could survive sign-off's check.
 
@@ -241,16 +244,20 @@ random errored blocks of the new run hold many.
 4.4 Check runs after the new run
 --------------------------------
 
-The check was run again with ``signoff run signoff/slice_final.toml --only
-mutants -j 4 --out build/so_mut_slice``, with the same draw. It passed at
-96.7 % (29 of 30) and 100 % in control logic (20 of 20) in 220 s. The run
-test=prbs_traffic,prbs_lock_loss caught mutants 12, 18 and 91, and the
-one survivor is courser_sram_64x256.sv:14.
+The check was run again on both levels with the same draw, with
+``signoff run signoff/slice_final.toml --only mutants -j 4 --out
+build/so_mut_slice`` and ``signoff run signoff/courser_final.toml --only
+mutants -j 4 --out build/so_mut_top``. The slice passed at 96.7 % (29 of
+30) and 100 % in control logic (20 of 20), the top at 93.3 % (28 of 30) and
+95 % (19 of 20). The run test=prbs_traffic,prbs_lock_loss caught mutants 12,
+18 and 91 of the slice and 31 and 103 of the top. The table below gives the
+survivors before and after.
 
 =========  ======  =====  ===================================  =======
 Level      Before  After  Caught now by                        Time
 =========  ======  =====  ===================================  =======
 slice      4       1      prbs_traffic,prbs_lock_loss          220 s
+courser    5       3      prbs_traffic,prbs_lock_loss          651 s
 =========  ======  =====  ===================================  =======
 
 4.5 Survivors that remain
