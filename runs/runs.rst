@@ -523,3 +523,84 @@ standard cell area without fill, decap and taps.
      - 0
      - 0
      - 1,093
+   * - 27
+     - slice (final), SRAM clock buffers and port buffers restored
+     - eco round 1, stopped
+     - -51.3 (routed)
+     - n/a
+     - +4.6 (routed)
+     - 0
+     - 884 after 27 router iterations
+     - n/a
+   * - 28
+     - slice (final), and the input gate's clock buffer
+     - final
+     - -7.9
+     - -8.3
+     - +2.0
+     - 0
+     - 0
+     - n/a
+   * - 29
+     - slice (final), and the output gate's clock buffer
+     - final
+     - +0.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 3,967
+   * - 29
+     - slice (final)
+     - sign-off, slack, clocks and electrical only, all pass
+     - +1.3
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 3,967
+   * - 30
+     - slice (final), run 29 rebuilt at commit 677aa4e
+     - final
+     - +0.6
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 3,967
+   * - 30
+     - courser (final)
+     - final
+     - +43.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,111
+   * - 31
+     - slice (final)
+     - sign-off, SIGNOFF FAIL (record)
+     - +1.3
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 3,967
+   * - 32
+     - slice (final)
+     - sign-off with --record, stopped after its first checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 33
+     - slice (final)
+     - sign-off, SIGNOFF PASS
+     - +1.3
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 3,967

@@ -67,15 +67,15 @@ slice,wire_length_um,279530
 slice-final,bench_cycles,7866
 slice-final,bench_rx_gbps,413.1
 slice-final,bench_tx_gbps,408.8
-slice-final,cell_area_um2,3874.21
+slice-final,cell_area_um2,3966.94
 slice-final,core_area_um2,10922.1
 slice-final,die_area_um2,11189.8
 slice-final,excepted_endpoints,0
 slice-final,exceptions,4
-slice-final,hold_slack_ns,-0.001166
+slice-final,hold_slack_ns,0.000377
 slice-final,period_ns,0.7092
-slice-final,power_mw,50.2968
-slice-final,setup_slack_ns,-0.004445
+slice-final,power_mw,51.7236
+slice-final,setup_slack_ns,0.001338
 slice-final,synth_cells,16275
 slice-final,timed_endpoints,27548
-slice-final,wire_length_um,326754
+slice-final,wire_length_um,364783
