@@ -432,9 +432,10 @@ signoff: handoff
 	exit $$failed
 
 # CI runs the quick checks first, so that a broken bench fails early, then
-# the flow through routing at every level with the checks on its results.
+# the comparison of the two revisions' port traces, then the flow through
+# routing at every level with the checks on its results.
 .PHONY: ci ci-checks ci-flow
-ci: ci-checks ci-flow
+ci: ci-checks compare-revisions ci-flow
 
 # Mutants run from the first passing bench on, and coverage from RTL freeze
 # on. Each level has its own output folder, since a run empties its folder.
@@ -459,20 +460,23 @@ ci-flow: $(foreach level,$(LEVELS),eco-$(level) equiv-eco-$(level))
 	$(MAKE) --no-print-directory SIM_CHECK_STAGE=eco check-scan check-reset || failed=1; \
 	exit $$failed
 
-# The documents' small pictures: the routed top and each placed partition,
-# drawn from the DEFs
-# The final revision's pictures take the prefix final_.
+# The documents' small pictures: the routed top, each placed partition and
+# the routed slice, drawn from the DEFs
+# The final revision's pictures take the prefix final_, and its aligner is
+# the base's.
 picture_prefix  := $(if $(filter final,$(REVISION)),final_)
-picture_command = QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(2) PICTURE_FILE=doc/images/$(picture_prefix)$(1).png \
+picture_command = QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(2) PICTURE_FILE=doc/images/$(picture_prefix)$(1)$(4).png \
   PICTURE_RESOLUTION=$(3) LEVEL=$(1) BUILD_ROOT=$(BUILD) \
   openroad -no_init -exit $(FLOW)/picture.tcl > $(BUILD)/$(1)/logs/picture_small.log 2>&1
 
 .PHONY: picture
-picture: $(BUILD)/courser/5_eco.def $(BUILD)/slice/2_place.def $(BUILD)/aligner/2_place.def
+picture: $(BUILD)/courser/5_eco.def $(BUILD)/slice/2_place.def $(BUILD)/slice/5_route.def \
+         $(if $(filter base,$(REVISION)),$(BUILD)/aligner/2_place.def)
 	@mkdir -p doc/images
 	$(call picture_command,courser,5_eco,0.8)
 	$(call picture_command,slice,2_place,0.2)
-	$(call picture_command,aligner,2_place,0.2)
+	$(call picture_command,slice,5_route,0.2,_routed)
+	$(if $(filter base,$(REVISION)),$(call picture_command,aligner,2_place,0.2))
 
 # ------------------------------------------------------------------------------
 # Clean

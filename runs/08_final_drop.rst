@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Run 19: the final revision against the base
-=========================================
+===========================================
 
 The final revision (the PRBS31 drop) and the base were built from one tree
 at commit 5ddc8dc and compared in the manner of the reference note on
@@ -115,6 +115,70 @@ Total                       279,530           346,563
      - Final slice, placed
    * - .. image:: ../doc/images/slice.png
      - .. image:: ../doc/images/final_slice.png
+
+Run 30: the signed-off final slice against the base
+=====================================================
+
+Run 30 rebuilt the final revision at commit 677aa4e with every pin and
+macro on the base's place (run records 12 and 13). It is no longer the
+same flow as the base's: three settings of the slice apply to the final
+revision alone, the density cap over the corner above the SRAM column in
+global placement and the clock buffers of the SRAMs and of the two shim
+clock gates. The RTL of the drop is that of commit 9f77515, the base's is
+unchanged, and tools, libraries, constraints, parameters, seed and threads
+are as above. The base's figures are run 19's layout, which run 24 signed
+off, and the final's are run 30's, which run 33 signed off.
+
+==============================  ==================  ==================
+Slice                           Base                Final
+==============================  ==================  ==================
+Setup WNS / TNS, sign-off       +4.8 ps / 0         +1.3 ps / 0
+Hold WNS, sign-off              +2.8 ps             +0.4 ps
+Setup WNS, flow, after eco      +3.9 ps             +0.6 ps
+Hold WNS, flow, after eco       +4.4 ps             +2.2 ps
+Cells, routed                   20,432              25,550
+Cell area, routed               3,251.9 um2         3,966.9 um2
+Utilization, placed             56.2 %              62.3 %
+Utilization, routed             59.8 %              66.4 %
+Hold buffers                    4,975               5,165
+SLVT share of cells             8.5 %               15.7 %
+Edges over adjusted capacity    1,039 by 1,121      2,983 by 3,472
+                                tracks              tracks
+Hottest tile, tracks            22 of 18 at         50 of 42 at
+                                (43.32, 102.60) um  (46.74, 159.03) um
+Power, workload at TT           48.0 mW             51.7 mW
+IR drop, VSS                    0.36 %              0.36 %
+==============================  ==================  ==================
+
+The worst setup end moved from the shim paths to chain_rx_in[399] into
+receive_blocks[2][131], at +1.3 ps, because the shim gates' own clock
+buffers now clock the shim registers near the mean, and the worst hold end
+is shim_tx_data[32] into u_tx.input_block[32], whose window between hold at
+FF and setup at SS is 2.26 to 1 (run record 13). Both slacks lie within the
+spread of a few picoseconds that a rebuild of one level gives (runs 14, 15
+and 17), so their difference is not read as the drop's. The final's hottest
+tile now lies at the top edge among the shim pins, where the two gates'
+registers and their ports meet. Every gcell edge of both stays inside its
+real capacity.
+
+==========================  ================  ================
+Slice wire length, routed   Base (um)         Final (um)
+==========================  ================  ================
+M2                          31,472            50,839
+M3                          84,859            104,986
+M4                          61,084            72,972
+M5                          66,900            80,147
+M6                          35,213            55,790
+Total                       279,530           364,737
+==========================  ================  ================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base slice, routed (run 19)
+     - Final slice, routed (run 30)
+   * - .. image:: ../doc/images/slice_routed.png
+     - .. image:: ../doc/images/final_slice_routed.png
 
 Not run on both
 ===============
