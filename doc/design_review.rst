@@ -160,8 +160,8 @@ benches named are the top testbench (courser_tb) and the aligner testbench
      - medium
      - The eco rounds take surplus padding off ends that miss setup, in
        trials that keep hold at the margin.
-     - The final slice's eco rounds (run 23: -45.4 to -4.2 ps). Still open:
-       -4.2 ps on shim_rx_ready to u_rx.u_queue.count[1].
+     - The final slice's eco rounds (run 23: -45.4 to -4.2 ps; run 29, with
+       the clock buffers of F7: -46.3 to +0.6 ps in two rounds).
    * - F7
      - The final slice's transmit input register's gated branch arrives
        14.1 ps after the mean register arrival at FF on the extracted routes,
@@ -169,8 +169,12 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        stands 33 um from the leaf buffer that drives it. The shim ports
        count from the mean, so the lateness is paid for in hold padding.
      - high
-     - Open: build the gate's branch from a tap beside it during the tree.
-     - Run record of runs 22, 23 and 25; signoff/pending.
+     - In the final revision, the shim input and output gates and each SRAM
+       get a clock buffer of their own beside their leaf buffer, on its
+       input net.
+     - The final slice's sign-off (run 33): setup +1.3 ps, hold +0.4 ps,
+       port registers within 17.0 ps of the mean (run record of runs 27 to
+       33).
    * - F8
      - The skew among the partitions' clock pins at FF is 6.6 ps against the
        5.0 ps share of the boundary budget that the target check gives the

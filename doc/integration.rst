@@ -108,11 +108,11 @@ direction, for a field test of the link. Both have the same outline, ports,
 pin positions and macro placement, and the same aligner layout, so either
 drops into the same place. ``make`` builds the base revision's views in
 ``build/handoff`` and ``make REVISION=final`` the final revision's in
-``build/final/handoff``. In run 23 the final's slice and top kept every pin
-and macro of the base, and sign-off's frozen check passed on the slice (run
-26), but the final's slice misses its sign-off on timing, port clock skew
-and one port buffer, so its views are not yet fit for integration (README,
-and the run record of runs 22 to 26).
+``build/final/handoff``. The final's slice and top keep every pin and macro
+of the base (run 30), and the final slice gives SIGNOFF PASS with sign-off's
+frozen check of its ports, pins, pin order and outline against the base
+(run 33). The final's top was rebuilt on that slice; the README gives the
+state of its sign-off.
 
 The final revision adds no port. Its registers sit on each slice's ring node,
 at the offsets below within the slice's window (0x200 for u_slice0 up to

@@ -38,23 +38,17 @@ hops themselves with +13.7 ps of hold across the boundaries).
 **Final revision.** Its RTL, model and bench runs pass in both revisions,
 and with every test pattern unit off it matches the base at every port in
 every cycle of the base's bench runs (`make compare-revisions`, which CI
-does not run). Its slice now routes inside the base's outline with all of
-its 2,588 pins at the base's place and no router marker (run 23): global
-placement holds the corner above the SRAM column to 25 % of cells in the
-final revision, where the transmit word register and the test pattern units
-had crowded the left edge's chain pairs out of their only way into the
-logic (run 21). It is not closed: it misses setup at SS by 4.2 ps in the
-flow's extracted timing, and it routes at 65.5 % against the 64 % ceiling.
-The cause of the setup miss is a late clock branch of the shim transmit
-input register on the extracted routes (the run record "Runs 22, 23, 25 and
-26"). The slice's sign-off (run 26) passed 26 checks, the frozen check of
-its ports, pins, pin order and outline against the base among them, and
-failed slack (setup -4.4 ps, hold -1.2 ps on the shim inputs), clocks (five
-shim port registers clocked late) and electrical (the setup repair after
-the tree joined logic to the shim_rx_ready port net past its port buffer).
-All of these stay open in `signoff/pending`. The final's top (run 26) passed
-29 checks, frozen, DRC and LVS among them, with setup +46.1 ps and hold
-+3.1 ps, and failed only `levels`, because the slice's run had failed.
+runs). Its slice routes inside the base's outline with all of its
+2,588 pins and its four SRAMs at the base's place. Global placement holds
+the corner above the SRAM column to 25 % of cells, and the clock tree gives
+each SRAM and the two shim clock gates a clock buffer of their own, in the
+final revision only (the run record "Runs 27 to 32"). The final slice gives
+SIGNOFF PASS (run 33) with setup +1.3 ps and hold +0.4 ps, its frozen check
+of ports, pins, pin order and outline against the base among the passed
+checks. It routes at 66.4 % against the 64 % ceiling, which stays open in
+`signoff/pending`. The final's top, rebuilt on that slice and the base's
+aligner (run 30), passes the macro placement check and the flat timing check
+(+1.7 ps setup at SS, +2.7 ps hold at FF).
 
 Release 1.0 is not declared: the final revision is not signed off.
 
@@ -121,7 +115,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and
-`coverage` checks at every level, then the flow at full size through
+`coverage` checks at every level of both revisions, then `make
+compare-revisions`, then the flow at full size through
 detailed routing and the repair on extracted wires (the eco stage) at every
 level, the equivalence check of each routed netlist against the RTL, the
 early sign-off of each placed level, and the project's own checks: the
@@ -151,11 +146,12 @@ fails unless the traces are equal.
 | `prbs_checker` | Both checkers' error and lock-loss counts against the model's, read-only status, clearing, disabling and enabling |
 | `prbs_enable` | Generators switched in mid-traffic within two data slots of the write's response, from block 0 again, and every unit off after a core reset |
 | `prbs_traffic` | Encoder looped to decoder, receive shim paced at the instance rate, transmit buffer from a start fill of 8: no error, loss, overflow or underflow |
+| `prbs_lock_loss` | Encoder looped to decoder, every transmit shim sending groups of four clean and four errored pattern blocks: both checkers' lock-loss and error counts exact on every slice, past a carry of the lock-loss counters' low nine bits (520 groups; 4,100 under `make bench`, past bit 12) |
 | `prbs_saturation` | Counters loaded near 2^32 through the design's hierarchy, then saturation at 0xFFFFFFFF (`make bench` only) |
 
-The final design descriptions pair `prbs_pattern` and `prbs_checker` in one
-run (`+test=prbs_pattern,prbs_checker`), because sign-off takes at most
-twelve runs.
+The final design descriptions pair `prbs_pattern` with `prbs_checker` and
+`prbs_traffic` with `prbs_lock_loss` in one run each, because sign-off takes
+at most twelve runs.
 
 The project needs, on the PATH, the `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
