@@ -99,7 +99,35 @@ The top's scan_in and scan_out buses are the concatenation of the levels'
 chains, four of the top's own, sixteen of the aligner's and twelve of each
 slice's, in the order of the Interface Specification, section 2.
 
-6. Revisions
+6. Clock insertion, power and IR drop
+=====================================
+
+Each partition's tree is built to a mean register latency of 233 ps at SS
+from its clock pin, and the top's tree drives each partition pin by the mean
+latency that the partition's timing view gives (LEVEL_CORNER_latency.txt).
+The table below gives the mean clock arrival at each level's registers from
+its own clock port, its power on the workload run at TT and its worst static
+IR drop, all as sign-off measured them. A partition's figures are its own,
+and the top's power counts the partitions' copies too.
+
+==========================  ===============  ==========  ========  ======
+Level, revision             Mean arrival,    Power       IR drop   Run
+                            SS / FF (ps)     (mW)        (%)
+==========================  ===============  ==========  ========  ======
+courser_aligner, both       218.4 / 131.9    53.0        0.21      24
+courser_slice, base         225.1 / 137.2    48.0        0.36      24
+courser_slice, final        234.4 / 145.2    51.7        0.36      33
+courser, base               345.3 / 214.5    253.7       0.97      24
+courser, final              386.7 / 233.6    268.8       0.97      35
+==========================  ===============  ==========  ========  ======
+
+The IR drop limits are 0.5 % in a partition and 2.5 % at the top, within the
+block's 3 % per rail. The top's power is not stable from run to run on one
+layout: the final top read 215.8 mW in run 34 and 268.8 mW in run 35, and the
+base top 200.8 mW in run 20 and 253.7 mW in run 24. The cause was not looked
+into, so the revisions' difference in power is not read.
+
+7. Revisions
 ============
 
 Two revisions are delivered. The base revision is the transcoder alone. The

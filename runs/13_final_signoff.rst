@@ -1,6 +1,6 @@
-=================================================================
-Runs 27 to 32: the final slice's clock branches and its sign-off
-=================================================================
+===================================================================
+Runs 27 to 35: the final revision's clock branches and its sign-off
+===================================================================
 
 The final slice of run 23 failed sign-off (run 26) on three checks: slack
 (setup -4.4 ps on shim_rx_ready, hold -1.2 ps on the shim transmit inputs),
@@ -182,11 +182,31 @@ runs/mutants.rst. The rtl check notes that 36 of its 19,719 compare points,
 the receive checker's partial sums (u_rx.g_checker.u_checker.summed_part),
 rest on 20,000 random cycles rather than a proof, as in run 26.
 
-6. Not done
+6. Sign-off of the final top
+============================
+
+Run 34 was `signoff run signoff/courser_final.toml -j 8 --record` on run
+30's top at commit ca2ab01. It passed 29 checks and failed levels on the
+aligner alone ("no run of its own has judged this GDS"): the main build's
+aligner GDS had been streamed again from the same DEF after run 24, and 968
+bytes of GDS dates differed from the file that run 24's aligner sign-off
+judged. Run 24's GDS and its aligner report were put in the build, and run
+35 repeated the sign-off:
+
+.. code-block:: text
+
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... power_mw=268.77 period_ns=0.7092 setup_slack_ns=0.077068 hold_slack_ns=0.004818 ...
+   SIGNOFF PASS courser-final: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Setup is +77.1 ps on dec_data[266] into the aligner, hold +4.8 ps at FF,
+IR drop 0.89 % (VDD) and 0.97 % (VSS). Power read 215.8 mW in run 34 and
+268.8 mW in run 35 on the same layout, so the top's power figure is not
+stable between runs; the cause was not looked into.
+
+7. Not done
 ===========
 
-- The final top was not signed off on run 30's layout when this record was
-  written; its last sign-off is run 26's, on run 23's layouts.
 - The final slice routes at 66.4 %, 0.9 points above run 23, against the
   64 % ceiling. The clock buffers added 7 cells, and most of the growth is
   hold buffers (5,165 against 4,270) and the larger SLVT share (15.7 %

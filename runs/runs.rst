@@ -604,3 +604,21 @@ standard cell area without fill, decap and taps.
      - 0
      - 0
      - 3,967
+   * - 34
+     - courser (final)
+     - sign-off, SIGNOFF FAIL (levels, the aligner GDS's dates)
+     - +77.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,111
+   * - 35
+     - courser (final)
+     - sign-off, SIGNOFF PASS
+     - +77.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,111

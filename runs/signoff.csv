@@ -36,19 +36,19 @@ courser,wire_length_um,321139
 courser-final,bench_cycles,7866
 courser-final,bench_rx_gbps,413.1
 courser-final,bench_tx_gbps,408.8
-courser-final,cell_area_um2,1092.51
+courser-final,cell_area_um2,1111.45
 courser-final,core_area_um2,120804
 courser-final,die_area_um2,121567
 courser-final,excepted_endpoints,384
 courser-final,exceptions,16
-courser-final,hold_slack_ns,0.003132
+courser-final,hold_slack_ns,0.004818
 courser-final,max_delays_ns,0.7092
 courser-final,period_ns,0.7092
-courser-final,power_mw,262.705
-courser-final,setup_slack_ns,0.046077
+courser-final,power_mw,268.768
+courser-final,setup_slack_ns,0.077068
 courser-final,synth_cells,3143
 courser-final,timed_endpoints,18796
-courser-final,wire_length_um,319168
+courser-final,wire_length_um,321800
 slice,bench_cycles,7866
 slice,bench_rx_gbps,413.1
 slice,bench_tx_gbps,408.8

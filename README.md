@@ -14,8 +14,9 @@ instance slice placed four times, with 16 SRAM macros in all.
 
 The picture shows the routed top of run 19 with the five partitions as their
 abstracts, drawn by `make picture` from the routed DEF. The final
-revision's run 23 layouts are in `doc/images/final_courser.png` and
-`doc/images/final_slice.png`.
+revision's top of run 30 and its slice, placed and routed, are in
+`doc/images/final_courser.png`, `doc/images/final_slice.png` and
+`doc/images/final_slice_routed.png`.
 
 Two revisions are built from one tree: the base, and the final revision,
 which adds the PRBS31 test pattern units to every slice (Interface
@@ -42,15 +43,27 @@ runs). Its slice routes inside the base's outline with all of its
 2,588 pins and its four SRAMs at the base's place. Global placement holds
 the corner above the SRAM column to 25 % of cells, and the clock tree gives
 each SRAM and the two shim clock gates a clock buffer of their own, in the
-final revision only (the run record "Runs 27 to 32"). The final slice gives
+final revision only (the run record "Runs 27 to 35"). The final slice gives
 SIGNOFF PASS (run 33) with setup +1.3 ps and hold +0.4 ps, its frozen check
 of ports, pins, pin order and outline against the base among the passed
 checks. It routes at 66.4 % against the 64 % ceiling, which stays open in
 `signoff/pending`. The final's top, rebuilt on that slice and the base's
-aligner (run 30), passes the macro placement check and the flat timing check
-(+1.7 ps setup at SS, +2.7 ps hold at FF).
+aligner (run 30), gives SIGNOFF PASS (run 35, commit ca2ab01 with the
+figures of `runs/signoff.csv`) with setup +77.1 ps, hold +4.8 ps and IR drop
+0.97 %, its `levels` check reading the final slice's run 33 and the base
+aligner's run 24, and it passes the macro placement check and the flat
+timing check (+1.7 ps setup at SS, +2.7 ps hold at FF). The aligner GDS in
+the final build is run 24's signed-off file: a restreamed copy of the same
+DEF differed only in its GDS dates, and run 34 failed `levels` on it.
 
-Release 1.0 is not declared: the final revision is not signed off.
+Release 1.0 is not declared. Every level of both revisions has given
+SIGNOFF PASS, but not at one commit and not under `signoff run --release`:
+the base levels at commit 2cb16b6 (run 24), the final slice and top at
+0c599aa and ca2ab01 (runs 33 and 35). Still open in `signoff/pending`: the
+final slice's routed utilization (66.4 % against 64 %), the aligner's
+(60.6 % against 60 %) and the partitions' clock pin skew at FF (6.6 ps
+against 5.0 ps). The release runs of all five levels, one after the other,
+take about four and a half hours.
 
 ## Targets and results
 
@@ -66,13 +79,13 @@ way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +4.8 ps, top +48.1 ps; final slice -4.2 ps in the flow's extracted timing, against its shim port budget (open); flat: base +19.7 ps, final +5.6 ps | sign-off run 24, flat timing check on runs 19 and 23 |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +4.8 ps, top +48.1 ps; final slice +1.3 ps, final top +77.1 ps; flat: base +19.7 ps, final +1.7 ps | sign-off runs 24, 33 and 35, flat timing check on runs 19 and 30 |
 | Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +2.8 ps, top +5.0 ps; flat at FF: base +5.3 ps (+13.7 ps across boundaries), final +5.0 ps (+19.4 ps) | runs 19, 23 and 24 |
 | Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +17.9 and +19.6 ps, ring_req_in +19.3 and +19.4 ps, ring_rsp_in +58.1 and +66.6 ps | runs 19 and 23, flat timing check |
 | Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 24 |
 | Scan shift | 100 MHz | met in every level's shift mode at sign-off | run 24 |
 | Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 17 and 20 |
-| Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.8 %, final slice 65.5 % (open), aligner 60.6 % (open) | runs 19 and 23, target check |
+| Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.8 %, final slice 66.4 % (open), aligner 60.6 % (open) | runs 19 and 30, target check |
 | Channels between partitions | at most 12 um | 12.0 um | run 19, floorplan check |
 | Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.21 %, slice 0.36 %, top 0.97 % | runs 17 and 20, sign-off |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
@@ -92,7 +105,7 @@ as the flow's area report and the target check do.
 | Level | Die (um) | Die (um2) | Core (um2) | Utilization, routed | Run |
 |---|---|---|---|---|---|
 | courser_aligner | 98 x 115 | 11,270 | 11,012 | 60.6 % (placed 58.9 %) | runs 15 to 19 |
-| courser_slice | 69.936 x 160 | 11,190 | 10,922 | base 59.8 % (placed 56.2 %), final 65.5 % | runs 19 and 23 |
+| courser_slice | 69.936 x 160 | 11,190 | 10,922 | base 59.8 % (placed 56.2 %), final 66.4 % (placed 62.3 %) | runs 19 and 30 |
 | courser | 395.984 x 307 box less a 270.8 x 110 notch (24.5 % of the box) | 121,567 box, 91,779 L | | | run 19 |
 
 ## Size
@@ -102,11 +115,11 @@ table below gives both. LANES is 4, which gives the slice count nearest its
 estimate (LANES = 2 gives 10,934 cells and LANES = 3 gives 11,397). No logic
 was added or removed to approach an estimate.
 
-| Level | Estimate | Synthesized, base | Synthesized, final | Routed, base (run 19) | Routed, final (run 23) |
+| Level | Estimate | Synthesized, base | Synthesized, final | Routed, base (run 19) | Routed, final (run 30) |
 |---|---|---|---|---|---|
 | courser_aligner | 55,000 | 33,230 | the base's | 38,554 | the base's |
-| courser_slice, each of four | 58,000 | 11,705 | 16,275 | 20,432 | 24,357 |
-| courser, own cells | 25,000 | 3,143 | 3,143 | 9,354 | 8,838 |
+| courser_slice, each of four | 58,000 | 11,705 | 16,275 | 20,432 | 25,550 |
+| courser, own cells | 25,000 | 3,143 | 3,143 | 9,354 | 9,115 |
 
 ## Building and testing
 
@@ -152,6 +165,20 @@ fails unless the traces are equal.
 The final design descriptions pair `prbs_pattern` with `prbs_checker` and
 `prbs_traffic` with `prbs_lock_loss` in one run each, because sign-off takes
 at most twelve runs.
+
+The bench has these known gaps:
+
+- A clearing write in the same cycle as a counted event is not tested.
+- Saturation at 2^32 is reached only through the preload under `make
+  bench`, which sign-off's bench, also run on the gate netlist, can't use.
+- `prbs_enable` checks the switch within two data slots, not the exact slot.
+- Sign-off's run takes the lock-loss counters to 520, so bits 10 to 12 are
+  carried only under `make bench`, and bit 21 of TX_SHIM_BLOCKS
+  (2^21 blocks, about 6.7 million cycles) in no run. It survives the top's
+  mutant check.
+- The pattern functions of the bench package do not write back a reference
+  argument that is a module variable in the simulator that sign-off runs,
+  so the transmit shim model keeps its pattern state in a local loop.
 
 The project needs, on the PATH, the `signoff` command (the sign-off), the
 synthesis, layout, simulation and equivalence tools named in
