@@ -422,12 +422,14 @@ SIGNOFF_OPTIONS ?=
 signoff_configs := $(if $(filter final,$(REVISION)),slice_final courser_final,$(LEVELS))
 revision_checks := $(if $(filter final,$(REVISION)),check-macro-placement)
 
+# The own checks after sign-off all run (-k), even after one has failed.
+
 signoff: handoff
 	@failed=0; \
 	for config in $(signoff_configs); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$${config%_final} || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory FLAT_REFERENCE=signoff check-floorplan check-scan check-reset check-flat-timing \
+	$(MAKE) --no-print-directory -k FLAT_REFERENCE=signoff check-floorplan check-scan check-reset check-flat-timing \
 	  check-targets $(revision_checks) || failed=1; \
 	exit $$failed
 

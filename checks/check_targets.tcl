@@ -352,8 +352,9 @@ if {$level_kind eq "top"} {
 # Static IR drop
 # ------------------------------------------------------------------------------
 
-# Each level's drop comes from its whole sign-off run (SIGNOFF_REPORT_LEVEL
-# names the report). A missing report or figure fails.
+# Each level's drop comes from its whole sign-off run: SIGNOFF_REPORT_LEVEL
+# names the report, and SIGNOFF_NAME_LEVEL the name that the report must
+# carry, which is the configuration's. A missing report or figure fails.
 proc ir_drop {name} {
   set file [setting SIGNOFF_REPORT_$name ""]
   if {$file eq ""} {
@@ -363,8 +364,9 @@ proc ir_drop {name} {
     error "no sign-off report $file"
   }
   set text [exec cat $file]
-  if {![regexp {"name"\s*:\s*"([^"]*)"} $text -> report_name] || $report_name ne $name} {
-    error "$file is not a report of $name"
+  set expected [setting SIGNOFF_NAME_$name $name]
+  if {![regexp {"name"\s*:\s*"([^"]*)"} $text -> report_name] || $report_name ne $expected} {
+    error "$file is not a report of $expected"
   }
   if {![regexp {"figures"\s*:\s*\{([^{}]*)\}} $text -> figures]
       || ![regexp {"ir_drop_pct"\s*:\s*(-?[0-9.]+(?:[eE][-+]?[0-9]+)?)\s*(?:,|$)} $figures -> percent]} {
@@ -377,9 +379,17 @@ proc ir_drop {name} {
 # is still judged, and the value says so.
 proc report_layout {name} {
   set text [exec cat [setting SIGNOFF_REPORT_$name ""]]
-  set def $::build_root/$name/6_final.def
-  set pattern [format {"[^"]*/%s/6_final\.def"\s*:\s*"([0-9a-f]+)"} $name]
-  if {![regexp $pattern $text -> recorded]} {
+  set def [file normalize $::build_root/$name/6_final.def]
+  # The report names its inputs from the project's root, and a top's report
+  # names the other revision's DEF of the same level too: take the one that
+  # is this build's.
+  set recorded ""
+  foreach {- key hash} [regexp -all -inline {"([^"]*/6_final\.def)"\s*:\s*"([0-9a-f]+)"} $text] {
+    if {[file normalize [file join $::root_dir $key]] eq $def} {
+      set recorded $hash
+    }
+  }
+  if {$recorded eq ""} {
     return "run on an unnamed layout"
   }
   if {![file exists $def] || [lindex [exec sha256sum $def] 0] ne $recorded} {

@@ -19,9 +19,15 @@ targets_sessions_aligner := layout
 targets_sessions_slice   := layout
 targets_sessions_courser := layout ss ff
 
+# The name that each level's sign-off report must carry: a level that the
+# revision signs off with a configuration of its own (slice_final) has a
+# report named slice-final, and the final revision's aligner is the base's.
+targets_report_name = $(if $(filter $(1)_final,$(signoff_configs)),$(1)-final,$(1))
+
 # targets_run LEVEL, SESSION, LOG FOLDER, EXTRA SETTINGS
 targets_run = FLOW=$(FLOW) TARGETS_CORNER=$(filter-out layout,$(2)) TARGETS_REPORT_DIR=$(3) \
-  $(foreach level,$(LEVELS),SIGNOFF_REPORT_$(level)=$(TARGETS_REPORT_$(level))) $(4) \
+  $(foreach level,$(LEVELS),SIGNOFF_REPORT_$(level)=$(TARGETS_REPORT_$(level)) \
+    SIGNOFF_NAME_$(level)=$(call targets_report_name,$(level))) $(4) \
   $(call pnr_run,$(1),$(TARGETS_CHECKS_DIR)/check_targets.tcl,$(3)/$(1)_$(2).log) > /dev/null
 
 # The log keeps the whole output, and only the results are shown. A run
