@@ -13,8 +13,11 @@ Courser-FXT Interface Specification.
 
 The hand-off holds, for each level, the GDS, the final netlist, the
 parasitics and the constraints of both modes, and for each partition its LEF
-and its Liberty views. ``make handoff`` writes them to ``build/handoff``.
-The table below lists the files of each level.
+and its Liberty views. ``make handoff`` writes them to ``build/handoff``,
+and ``make REVISION=final handoff`` the final revision's to
+``build/final/handoff``. Release 1.0 is the views built from commit 0ea65bc,
+whose five levels passed ``signoff run --release`` (runs 36 to 40). The
+table below lists the files of each level.
 
 ==========================  ======================================================
 File                        Content
@@ -122,10 +125,15 @@ courser, final              386.7 / 233.6    268.8       0.97      35
 ==========================  ===============  ==========  ========  ======
 
 The IR drop limits are 0.5 % in a partition and 2.5 % at the top, within the
-block's 3 % per rail. The top's power is not stable from run to run on one
-layout: the final top read 215.8 mW in run 34 and 268.8 mW in run 35, and the
-base top 200.8 mW in run 20 and 253.7 mW in run 24. The cause was not looked
-into, so the revisions' difference in power is not read.
+block's 3 % per rail. The top's power is its own cells' power plus each
+partition's power from the partition's own sign-off run, as the notes of the
+power check in run 35 say. The final top read 215.8 mW in run 34 and the base
+top 200.8 mW in run 20, on the layouts that read 268.8 and 253.7 mW in runs 35
+and 24: in runs 20 and 34 the levels check found no run of the aligner that
+had judged the aligner's GDS at hand, and the difference, 52.9 and 53.0 mW, is
+the aligner's own 52.9 mW. The figures of runs 24 and 35 count every
+partition. Of the 15.0 mW between the revisions' tops, 14.9 mW is the four
+final slices' 3.7 mW each.
 
 7. Revisions
 ============

@@ -32,8 +32,10 @@ DRC windows         36 of 120       36 of 112       248 of 1,240
 The top's DRC ended 52 minutes and its LVS 39 minutes into its run. Its
 220,249 markers lie in 16 rules that stock blocks break too, as in run 20.
 The top's power reads
-253.7 mW where run 20 read 200.8 mW on the same layout; the cause was not
-looked into, and the figure is a sign-off estimate at its default activity.
+253.7 mW where run 20 read 200.8 mW on the same layout. The figure is a
+sign-off estimate at its default activity. (Later finding, run record
+"Runs 36 to 40": run 20 failed levels on the aligner and counted no aligner
+power.)
 
 The own checks that `make signoff` runs after sign-off passed but for two
 items of the target check:

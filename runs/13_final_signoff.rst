@@ -201,8 +201,8 @@ judged. Run 24's GDS and its aligner report were put in the build, and run
 
 Setup is +77.1 ps on dec_data[266] into the aligner, hold +4.8 ps at FF,
 IR drop 0.89 % (VDD) and 0.97 % (VSS). Power read 215.8 mW in run 34 and
-268.8 mW in run 35 on the same layout, so the top's power figure is not
-stable between runs; the cause was not looked into.
+268.8 mW in run 35 on the same layout. (Later finding, run record "Runs 36
+to 40": run 34 failed levels on the aligner and counted no aligner power.)
 
 7. Not done
 ===========

@@ -622,3 +622,48 @@ standard cell area without fill, decap and taps.
      - 0
      - 0
      - 1,111
+   * - 36
+     - aligner
+     - release sign-off, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,633
+   * - 37
+     - slice
+     - release sign-off, SIGNOFF PASS
+     - +4.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 3,252
+   * - 38
+     - slice (final)
+     - release sign-off, SIGNOFF PASS
+     - +1.3
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 3,967
+   * - 39
+     - courser
+     - release sign-off, SIGNOFF PASS
+     - +48.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 1,124
+   * - 40
+     - courser (final)
+     - release sign-off, SIGNOFF PASS
+     - +77.1
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,111

@@ -56,14 +56,25 @@ timing check (+1.7 ps setup at SS, +2.7 ps hold at FF). The aligner GDS in
 the final build is run 24's signed-off file: a restreamed copy of the same
 DEF differed only in its GDS dates, and run 34 failed `levels` on it.
 
-Release 1.0 is not declared. Every level of both revisions has given
-SIGNOFF PASS, but not at one commit and not under `signoff run --release`:
-the base levels at commit 2cb16b6 (run 24), the final slice and top at
-0c599aa and ca2ab01 (runs 33 and 35). Still open in `signoff/pending`: the
-final slice's routed utilization (66.4 % against 64 %), the aligner's
-(60.6 % against 60 %) and the partitions' clock pin skew at FF (6.6 ps
-against 5.0 ps). The release runs of all five levels, one after the other,
-take about four and a half hours.
+**Release 1.0 is declared at commit 0ea65bc.** Every level of both
+revisions gave SIGNOFF PASS under `signoff run --release`, from one clean
+checkout of that commit, one level after the other (runs 36 to 40, run
+record "Runs 36 to 40: release 1.0"): aligner, slice, final slice, top and
+final top, each top's `levels` check reading the partitions' release runs.
+Each run compared its figures with `runs/signoff.csv` and passed, so the
+figures below are those of runs 36 to 40 as well as of the runs they name.
+The build they judged was brought up to date by `make` from the committed
+files, and a clean clone built the same DEFs byte for byte (the base levels
+through the eco stage, the final revision to GDS); sign-off itself was not repeated in that clone. The commits after
+0ea65bc change no file that sign-off reads: they mend the target check's
+reading of the final revision's reports (8f7d041) and add the release's
+records.
+
+Open at the release, in `signoff/pending` as own-check misses with their
+causes: the final slice's routed utilization
+(66.4 % against 64 %), the aligner's (60.6 % against 60 %) and the base
+top's partition clock pin skew at FF (6.6 ps against 5.0 ps; 1.9 ps in the
+final top). The bench gaps and mutant survivors listed below are open too.
 
 ## Targets and results
 
@@ -73,27 +84,29 @@ recorded in `runs/`. Sign-off figures come from `signoff run` on each level
 `runs/signoff.csv`, which `signoff run --record` writes). Run 24 is the
 base's whole sign-off from a clean clone, on layouts byte for byte those of
 run 19, and gave the same figures as runs 17 and 20 (the top's power
-aside). The final revision's figures come from run 23. All timing
+aside: run 20 left out the aligner's, run record "Runs 36 to 40"). The
+final revision's layouts are those of run 30, signed off in runs 33 and 35
+and again, with the base, in release runs 36 to 40. All timing
 rests on the SRAMs' typical-only views, which sign-off derates by 10 % each
 way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +4.8 ps, top +48.1 ps; final slice +1.3 ps, final top +77.1 ps; flat: base +19.7 ps, final +1.7 ps | sign-off runs 24, 33 and 35, flat timing check on runs 19 and 30 |
-| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +2.8 ps, top +5.0 ps; flat at FF: base +5.3 ps (+13.7 ps across boundaries), final +5.0 ps (+19.4 ps) | runs 19, 23 and 24 |
-| Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +17.9 and +19.6 ps, ring_req_in +19.3 and +19.4 ps, ring_rsp_in +58.1 and +66.6 ps | runs 19 and 23, flat timing check |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +4.8 ps, top +48.1 ps; final slice +1.3 ps, final top +77.1 ps; flat: base +19.7 ps, final +1.7 ps | sign-off runs 24, 33 and 35 and release runs 36 to 40, flat timing check on runs 19 and 30 |
+| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +2.8 ps, top +5.0 ps; final slice +0.4 ps, final top +4.8 ps; flat at FF: base +5.3 ps (+13.7 ps across boundaries), final +2.7 ps (+14.1 ps) | runs 19 and 24, sign-off runs 33 and 35, release runs 36 to 40 and the flat timing check after them |
+| Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +17.9 and +14.1 ps, ring_req_in +19.3 and +18.2 ps, ring_rsp_in +58.1 and +64.6 ps | layouts of runs 19 and 30, flat timing check after release runs 36 to 40 |
 | Fabric clock | 500 MHz | met in the top's func mode at sign-off | run 24 |
 | Scan shift | 100 MHz | met in every level's shift mode at sign-off | run 24 |
 | Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 17 and 20 |
 | Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.8 %, final slice 66.4 % (open), aligner 60.6 % (open) | runs 19 and 30, target check |
 | Channels between partitions | at most 12 um | 12.0 um | run 19, floorplan check |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.21 %, slice 0.36 %, top 0.97 % | runs 17 and 20, sign-off |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.21 %, slice 0.36 %, top 0.97 %, the same in the final revision | runs 17 and 20, sign-off; release runs 36 to 40 |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
 | DRC and LVS | no class of error beyond a stock block's | pass at every level; the top's DRC ran on 248 of its 1,240 windows | runs 17 and 20, sign-off |
 | Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s in both revisions | top bench, `+test=workload` |
 | Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread, in both revisions | aligner bench, every run |
 | Encoder ready latency | fixed | 24 cycles | both benches |
-| Coverage | 90 % of lines and branches | aligner 99.5 / 99.4 %, slice 99.4 / 99.4 %, top 98.8 / 98.8 % | runs 17 and 20, sign-off |
+| Coverage | 90 % of lines and branches | aligner 99.5 / 99.4 %, slice 99.4 / 99.4 %, top 98.8 / 98.8 %; final slice 99.6 / 99.0 %, final top 99.0 / 98.7 % | runs 17 and 20, sign-off; release runs 36 to 40 |
 
 ## Outlines
 
