@@ -157,7 +157,9 @@ sign-off of every level, then the own checks that sign-off does not make:
 floorplan and scan, scan shift, reset, flat timing across the hierarchy
 (`make check-flat-timing`) and the design targets on the final layouts
 (`make check-targets`). With `SIGNOFF_OPTIONS=--record` it also writes each
-level's sign-off figures to `runs/signoff.csv`. Run 09 took 41 minutes this
+level's sign-off figures to `runs/signoff.csv`. With
+`SIGNOFF_OPTIONS=--release` it applies the release bars, which compare the
+figures with that file and refuse `--record` in the same run. Run 09 took 41 minutes this
 way from a clean clone, at THREADS=5 on a 15-core machine.
 
 `make bench` runs every run of the top and aligner benches on the
