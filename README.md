@@ -65,10 +65,14 @@ Each run compared its figures with `runs/signoff.csv` and passed, so the
 figures below are those of runs 36 to 40 as well as of the runs they name.
 The build they judged was brought up to date by `make` from the committed
 files, and a clean clone built the same DEFs byte for byte (the base levels
-through the eco stage, the final revision to GDS); sign-off itself was not repeated in that clone. The commits after
-0ea65bc change no file that sign-off reads: they mend the target check's
+through the eco stage, the final revision to GDS); sign-off itself was not repeated in that clone. The commits from
+0ea65bc to 19fdfab change no file that sign-off reads: they mend the target check's
 reading of the final revision's reports (8f7d041) and add the release's
-records.
+records. Release 1.0 is built from a checkout of 0ea65bc with `make
+handoff`. The commits after 19fdfab work toward release 1.1 and change
+files that sign-off reads, starting with the die area goals, which the
+specification raised to 11,760 um2 for the slice (73.5 x 160 um) and
+11,500 um2 for the aligner (100 x 115 um); the top keeps 126,000 um2.
 
 Open at the release, in `signoff/pending` as own-check misses with their
 causes: the final slice's routed utilization
@@ -110,8 +114,11 @@ way, so it is an estimate in that respect.
 
 ## Outlines
 
-The slice outline is the widest that its 11,200 um2 limit allows, because
-the final revision routed above 64 % in every outline tried (runs 16 to 19).
+The slice outline is the widest that release 1.0's 11,200 um2 limit
+allowed, because the final revision routed above 64 % in every outline
+tried (runs 16 to 19). The specification now allows 11,760 um2 for the
+slice and 11,500 um2 for the aligner; the outlines below are still those
+of release 1.0.
 Utilization counts cells, taps and macros over the core area after routing,
 as the flow's area report and the target check do.
 
