@@ -34,15 +34,16 @@ ci-flow: check-floorplan
 # ------------------------------------------------------------------------------
 
 # A report, not a check: the hold buffers of each routed level counted by the
-# port whose path they pad.
-hold_cells_log = $(BUILD)/checks/hold_cells_$(1).log
+# class of the end whose path they pad, with the stage that put them in and
+# the slack at FF that those ends keep.
+hold_cells_log = $(BUILD)/checks/hold_cells_$(1)_$(or $(HOLD_CORNER),ff).log
 
 .PHONY: report-hold-cells $(addprefix report-hold-cells-,$(LEVELS))
 report-hold-cells: $(addprefix report-hold-cells-,$(LEVELS))
 
-$(addprefix report-hold-cells-,$(LEVELS)): report-hold-cells-%: $(BUILD)/%/5_eco.odb
+$(addprefix report-hold-cells-,$(LEVELS)): report-hold-cells-%: $(BUILD)/%/6_final.odb
 	@mkdir -p $(BUILD)/checks
-	@$(call pnr_run,$*,$(CHECKS_DIR)/hold_cells.tcl,$(call hold_cells_log,$*)) > /dev/null
+	@HOLD_CORNER=$(or $(HOLD_CORNER),ff) $(call pnr_run,$*,$(CHECKS_DIR)/hold_cells.tcl,$(call hold_cells_log,$*)) > /dev/null
 	@sed -n '/^hold buffers of/,$$p' $(call hold_cells_log,$*)
 
 # ------------------------------------------------------------------------------
