@@ -134,6 +134,102 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        decoder bus's capture registers are not on an early clock branch.
      - Target check on the routed layouts of both revisions; the final
        slice in three outlines (runs 16, 18 and 19).
+   * - R13
+     - Clocking the decoder capture registers (word_data) early at FF cuts
+       the padding on dec_data, but word_data feeds window_current through a
+       plain 320-bit copy, which then loses the same hold, so the aligner's
+       928 decoder-bus buffers reappear one stage in.
+     - high
+     - An early branch moves the copy stage with it, and no area is counted
+       from it until measured. No early branch was built: the decoder bus's
+       ends kept a median of 27.9 ps above their constraint at FF in
+       release 1.0, surplus of the tree stage's repair, which trial runs
+       42 to 46 took out instead; that change is not in the flow yet.
+     - Hold buffers by class on the aligner's routed layout, before and
+       after (run record "Hold padding by class"); sign-off hold at FF.
+   * - R14
+     - A port register's own clock branch buys at most about half of the
+       40 ps that port-facing pins keep: the sign-off clocks window for port
+       registers is 35.5 ps, it was missed at SS once (shim registers
+       41.2 ps late, run 26), and an offset at FF is 1.5 to 1.8 times larger
+       at SS.
+     - high
+     - Branches sized at SS against the 35.5 ps window and checked at both
+       corners. No port register was given a branch of its own.
+     - Sign-off clocks check at every level.
+   * - R15
+     - Cutting the port-facing 40 ps to release 1.0's offset leaves no
+       margin for the final revision's rebuilt top, whose mean register
+       arrival, the reference of the locked port budgets, moved by 50 ps
+       between two runs.
+     - high
+     - Every port-facing pin keeps a stated margin for the top's tree. The
+       port-facing minimum delays stay at -40 ps.
+     - Flat timing and sign-off hold at FF on the final top; hold cells by
+       class, where the shim data inputs keep a median of 15.7 ps (base)
+       and 7.5 ps (final) above the 40 ps.
+   * - R16
+     - The slice-to-slice hop (+20 ps allowed) was taken as the budget of
+       chain_rx_in, but u_slice0's chain_rx_in is fed by the top's spine
+       registers (+8 ps) and its ring_req_in by the aligner (+10 ps), and
+       one slice view serves all four instances. Release 1.0's flat
+       boundary hold is +13.7 ps.
+     - high
+     - Each slice input takes the budget of its tightest instance, and
+       surplus is read from release 1.0's flat timing. The hop minimum
+       delays stay as in release 1.0 (-15 ps in, +30 ps into the aligner).
+     - Flat timing check at FF in both revisions, by hop class.
+   * - R17
+     - The area steps could not reach the final slice's 262 um2: SL and L
+       cells have the same sizes, so a Vt change gives no area; the chains
+       are already ordered leaf by leaf; the hop class is about 120 um2 at
+       most; and the SRAM inputs need the macro's own hold.
+     - high
+     - The padding work is counted from each class's measured surplus, and
+       the outlines are then set from the measured routed area, with the
+       slice limit raised to 11,760 um2 and the aligner's to 11,500 um2.
+     - Hold cells and area by class; the target check on both revisions'
+       routed layouts; the die area goals at sign-off.
+   * - F9
+     - Hold padding: the base slice routed with 4,975 hold buffers
+       (396 um2), the final with 5,165, most put in at the tree stage and
+       by margin passes on global routes that padded ends which met hold.
+     - high
+     - The tree stage and the repair on global routes pad only ends that
+       miss, and the tree stage's padding is trimmed to its margin. Tried
+       in runs 41 to 47; not yet in the flow, because the top did not
+       route in run 47.
+     - Run record "Hold padding by class" (runs 41 to 47).
+   * - F10
+     - Port-facing pins keep 40 ps of hold inside the partitions because the
+       top's port budgets count from the top's own mean register arrival
+       (224.6 ps at FF in the final top, against 99.5 to 114.6 ps at the
+       partitions' clock pins).
+     - medium
+     - Kept as R15 asks; no change this round.
+     - Hold cells by class (the port classes keep their 40 ps).
+   * - F11
+     - The final revision had flow settings of its own, so the drop record
+       compared two flows as well as two RTL trees.
+     - medium
+     - Open: the SRAM and shim-gate clock buffers and the corner cap are
+       still the final's alone.
+     - None yet.
+   * - F12
+     - The Design Specification's floorplan section still gave the first
+       outline.
+     - medium
+     - Open: the section is to be written again from the layouts of
+       release 1.1.
+     - None yet.
+   * - F13
+     - The final slice signed off with +1.3 ps of setup and +0.4 ps of hold,
+       and the base top's partition clock pin skew at FF stayed open
+       (6.6 ps against 5.0 ps).
+     - medium
+     - Open. Run 47 aimed the partitions' repair on extracted wires at
+       5 ps of hold; not yet in the flow.
+     - None yet.
    * - F4
      - The shim pins over the SRAM column shared the corner above it with the
        left edge's chain pairs, whose only way into the logic passes the

@@ -667,3 +667,147 @@ standard cell area without fill, decap and taps.
      - 0
      - 0
      - 1,111
+   * - 41
+     - slice (final)
+     - eco round 1 (trial; its extraction failed on 149 shorts)
+     - -12.9 (routed)
+     - not read
+     - -69.5 (routed)
+     - not read
+     - 149 shorts
+     - n/a
+   * - 41
+     - aligner
+     - eco (trial)
+     - +9.5
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - not read
+   * - 42
+     - slice (final)
+     - final (trial)
+     - -0.5
+     - -1
+     - +2.1
+     - not read
+     - 0
+     - 3,863
+   * - 42
+     - aligner
+     - final (trial)
+     - +13.9
+     - 0
+     - +2.5
+     - not read
+     - 0
+     - 6,567
+   * - 43
+     - slice (final)
+     - final (trial)
+     - -12.8
+     - -67
+     - +1.0
+     - not read
+     - 0
+     - 3,730
+   * - 43
+     - slice
+     - final (trial)
+     - +1.3
+     - 0
+     - +2.0
+     - not read
+     - 0
+     - 3,090
+   * - 43
+     - aligner
+     - final (trial)
+     - +13.8
+     - 0
+     - +2.6
+     - not read
+     - 0
+     - 6,561
+   * - 43
+     - courser
+     - eco (trial)
+     - +71.1
+     - 0
+     - +5.1
+     - not read
+     - 0
+     - not read
+   * - 44
+     - slice (final)
+     - eco round 1 (trial; its extraction failed on 1,212 shorts)
+     - -82.5 (routed)
+     - not read
+     - +2.3 (routed)
+     - not read
+     - 1,212 shorts
+     - n/a
+   * - 44
+     - slice
+     - final (trial)
+     - +3.2
+     - 0
+     - +1.2
+     - not read
+     - 0
+     - 3,168
+   * - 45
+     - slice (final)
+     - eco round 1 (trial, stopped)
+     - -45.0
+     - not read
+     - -1.4
+     - not read
+     - 0
+     - n/a
+   * - 46
+     - slice (final), 71.376 um
+     - final (trial)
+     - +2.9
+     - 0
+     - +2.0
+     - not read
+     - 0
+     - 3,814
+   * - 47
+     - slice, 71.376 um
+     - final
+     - +3.0
+     - 0
+     - +4.3
+     - not read
+     - 0
+     - not read
+   * - 47
+     - aligner
+     - final
+     - +1.7
+     - 0
+     - +5.4
+     - not read
+     - 0
+     - not read
+   * - 47
+     - slice (final), 71.376 um
+     - final
+     - +2.9
+     - 0
+     - +2.0
+     - not read
+     - 0
+     - 3,814
+   * - 47
+     - courser, 401.6 x 307 um
+     - route (failed: 1,175 router violations, 40 markers)
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - 1,175
+     - n/a

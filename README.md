@@ -74,6 +74,15 @@ files that sign-off reads, starting with the die area goals, which the
 specification raised to 11,760 um2 for the slice (73.5 x 160 um) and
 11,500 um2 for the aligner (100 x 115 um); the top keeps 126,000 um2.
 
+Work toward release 1.1 (run record "Hold padding by class") has so far
+counted every level's hold buffers by the class of the end they pad
+(`make report-hold-cells`, at FF or with `HOLD_CORNER=ss`) on release 1.0's
+layouts, and tried a flow that pads only missing ends and trims the tree
+stage's surplus (trial runs 41 to 46) with a 71.376 um slice (run 47: base
+slice 57.3 %, final slice 63.7 %, aligner 60.0 % routed). The top did not
+route in that outline (run 47), so the committed flow and layouts are still
+release 1.0's and the targets below are unchanged.
+
 Open at the release, in `signoff/pending` as own-check misses with their
 causes: the final slice's routed utilization
 (66.4 % against 64 %), the aligner's (60.6 % against 60 %) and the base
