@@ -305,7 +305,11 @@ as markers, and the stage failed. The first violations of its report stand
 on M5 at y = 110 um between x = 157.9 and 159.5 um, where the encoder pins
 on the notch's top edge now begin (152.8 um plus the 4.32 um shift); the
 router names fixed pins and supply wires as the cause. In release 1.0 the same pins began at
-152.8 um and routed. The cause was not traced further in this run.
+152.8 um and routed. Run 48 built the top again from its floorplan with
+the encoder pins beginning at 152.8 um, on run 47's partitions: its route
+still failed, with 30 markers besides 1,135 on the pins of the die's inner
+edges, among them two on M6 at x = 163.0 um, y = 296.5 um, in the channel
+between u_slice2 and u_slice1. The cause was not traced further.
 
 Because the top does not route, neither the flow change nor the new
 outlines are in the committed flow: the committed flow is still release

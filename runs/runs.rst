@@ -811,3 +811,12 @@ standard cell area without fill, decap and taps.
      - not read
      - 1,175
      - n/a
+   * - 48
+     - courser, 401.6 x 307 um, encoder pins from 152.8 um
+     - route (failed: 30 markers besides 1,135 on inner-edge pins)
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - 30 markers
+     - n/a

@@ -80,7 +80,7 @@ counted every level's hold buffers by the class of the end they pad
 layouts, and tried a flow that pads only missing ends and trims the tree
 stage's surplus (trial runs 41 to 46) with a 71.376 um slice (run 47: base
 slice 57.3 %, final slice 63.7 %, aligner 60.0 % routed). The top did not
-route in that outline (run 47), so the committed flow and layouts are still
+route in that outline (runs 47 and 48), so the committed flow and layouts are still
 release 1.0's and the targets below are unchanged.
 
 Open at the release, in `signoff/pending` as own-check misses with their
