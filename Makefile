@@ -324,7 +324,7 @@ BENCH_SEED ?= 1
 
 bench_top_courser   := courser_tb
 bench_dir_courser   := tb/top
-bench_base_courser  := workload offsets stall start_fill core_reset fabric_reset registers grants long_count
+bench_base_courser  := workload offsets stall start_fill core_reset short_core_reset fabric_reset fabric_reset_data registers grants long_count
 bench_tests_courser := $(bench_base_courser) \
                        $(if $(filter final,$(REVISION)),prbs_pattern prbs_checker prbs_enable prbs_traffic prbs_lock_loss)
 
