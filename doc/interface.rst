@@ -98,10 +98,10 @@ that fewer than three edges sample does not reset the bridge. An access in
 progress then runs to its end, and the first access after the pulse may get
 wait states before it is taken.
 
-An accepted access waits two fab_clk cycles before its request goes to the
-core. A fabric reset that takes effect in those two cycles cancels it, and
-it is not performed. This keeps a word captured while the reset asserts from
-reaching the core. An access whose request has gone to the core is performed
+An accepted access waits three fab_clk cycles, and until the previous core
+access has ended, before its request goes to the core. A fabric reset that
+takes effect before its request goes cancels it, and it is not performed. This
+keeps a word captured while the reset asserts from reaching the core. An access whose request has gone to the core is performed
 exactly once with its own address and data, and its response is dropped if
 the bridge has been reset meanwhile. After a fabric reset the bridge starts
 no new core access until that access has ended. An access that arrives in

@@ -39,6 +39,7 @@ module courser_ahb_slave (
     ERROR_LAST   = 4'b0011,
     HOLD_ADDRESS = 4'b0100,
     HOLD_DATA    = 4'b1000,
+    HOLD_REQUEST = 4'b0000,
     WAIT_CORE    = 4'b1100
   } state_t;
 
@@ -80,8 +81,10 @@ module courser_ahb_slave (
   // Transfer state
   // ---------------------------------------------------------------------------
 
-  // An accepted access waits two cycles before its request goes to the core,
-  // so that a fabric reset asserted around its address phase cancels it.
+  // The write data is captured on the edge after the address phase, and the
+  // request waits two more cycles, so that a fabric reset asserted before the
+  // data was captured reaches the state through the synchronizer and cancels
+  // the access.
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
       state <= READY;
@@ -109,6 +112,13 @@ module courser_ahb_slave (
         HOLD_DATA: begin
           if (core_in_reset) begin
             state <= ERROR_FIRST;
+          end else begin
+            state <= HOLD_REQUEST;
+          end
+        end
+        HOLD_REQUEST: begin
+          if (core_in_reset) begin
+            state <= ERROR_FIRST;
           end else if (request_free) begin
             state <= WAIT_CORE;
           end
@@ -129,7 +139,7 @@ module courser_ahb_slave (
     end
   end
 
-  assign request_start = (state == HOLD_DATA) && request_free && !fab_reset;
+  assign request_start = (state == HOLD_REQUEST) && request_free && !fab_reset;
 
   assign ahb_hreadyout = state[0];
   assign ahb_hresp     = state[1];
