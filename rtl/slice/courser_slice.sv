@@ -57,12 +57,20 @@ module courser_slice #(
   logic [131:0] head_blocks;
   logic [1:0]   head_valid;
 
-  // Capture registers take no reset, so that the first edge that samples rst_n
-  // high also takes the other inputs
+  // The valid bits and counts clear while rst_n is low, so that a short core
+  // reset leaves nothing in the chain. They take rst_n ahead of its capture,
+  // so the first edge that samples rst_n high also takes the other inputs.
   for (genvar s = 0; s < 4; s++) begin : g_receive
     always_ff @(posedge core_clk) begin
       receive_blocks[s] <= chain_rx_in[134*s+131:134*s];
-      receive_valid[s]  <= chain_rx_in[134*s+133:134*s+132];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        receive_valid[s] <= 2'd0;
+      end else begin
+        receive_valid[s] <= chain_rx_in[134*s+133:134*s+132];
+      end
     end
 
     if (s > 0) begin : g_pass
@@ -73,15 +81,27 @@ module courser_slice #(
   for (genvar s = 0; s < 3; s++) begin : g_transmit
     always_ff @(posedge core_clk) begin
       transmit_blocks[s] <= chain_tx_in[134*s+131:134*s];
-      transmit_valid[s]  <= chain_tx_in[134*s+133:134*s+132];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        transmit_valid[s] <= 2'd0;
+      end else begin
+        transmit_valid[s] <= chain_tx_in[134*s+133:134*s+132];
+      end
     end
 
     assign chain_tx_out[134*s+267:134*s+134] = {transmit_valid[s], transmit_blocks[s]};
   end
 
   always_ff @(posedge core_clk) begin
-    request        <= chain_req_in;
-    transmit_count <= chain_tx_count_in;
+    if (!rst_n) begin
+      request        <= 2'd0;
+      transmit_count <= 2'd0;
+    end else begin
+      request        <= chain_req_in;
+      transmit_count <= chain_tx_count_in;
+    end
   end
 
   assign chain_req_out       = request;
