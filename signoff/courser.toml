@@ -121,13 +121,13 @@ reason = "The acknowledge line passes a two-stage synchronizer into fab_clk."
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reset.core_reset_flag*"]
-reason = "The core reset state passes a two-stage synchronizer into fab_clk, and is held long enough for the fabric to see it however short the reset pulse."
+reason = "The core reset state passes a two-stage synchronizer into fab_clk. It stays high for at least eight core_clk cycles (5.7 ns) however short the reset pulse, so the fabric samples it while fab_clk runs during the reset at a period under eight core_clk periods (2.0 ns against 5.67 ns at the rated clocks)."
 
 # Held address, write data and read data
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_slave.held_*", "u_crossing.reply_*_hold*"]
-reason = "The held address and write data stay unchanged while the request is up, and the core copies them through a clock gate enabled from the synchronized request. The held read data and error stay unchanged until the next access, and the fabric copies them through a clock gate and a state change enabled from the synchronized acknowledge."
+reason = "The core copies the held address and write data through a clock gate enabled from the synchronized request, at most four core_clk edges after the request rises. The bridge takes no new address phase until the access has ended, except after a fabric reset, whose release comes at the earliest two fab_clk cycles after the request rose. The copy therefore comes first while four core_clk periods are shorter than two fab_clk periods (2.84 ns against 4.0 ns at the rated clocks). The held read data and error stay unchanged until the next access, and the fabric copies them through a clock gate and a state change enabled from the synchronized acknowledge."
 
 # ------------------------------------------------------------------------------
 # Power

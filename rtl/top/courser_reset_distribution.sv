@@ -45,9 +45,10 @@ module courser_reset_distribution (
   // Core reset state for the fabric domain
   // ---------------------------------------------------------------------------
 
-  // The flag rises on the first edge after core_rst_n falls and drops five
+  // The flag rises on the first edge after core_rst_n falls and drops four
   // cycles after the top leaves reset. Even for the shortest pulse it is then
-  // high for nine cycles (6.4 ns), so the fabric synchronizer always sees it.
+  // high for eight cycles (5.7 ns), so the fabric synchronizer sees it while
+  // fab_clk runs at a period under eight core_clk periods.
   always_ff @(posedge core_clk) begin
     if (!top_rst_n) begin
       flag_hold <= 3'd4;
