@@ -550,6 +550,46 @@ check scan_coverage {
   list $value
 }
 
+# Every pattern of scan_no_end names at least one chained flop, and none of
+# those flops drives a scan_out. A pattern that matches nothing would leave
+# the rule without effect.
+check chain_ends {
+  set chained [dict create]
+  foreach chain $chains {
+    foreach inst [dict keys $chain] {
+      dict set chained [$inst getName] 1
+    }
+  }
+  set matched 0
+  set problems {}
+  foreach pattern $scan_no_end {
+    set names [lsearch -all -inline -glob [dict keys $chained] $pattern]
+    if {[llength $names] == 0} {
+      lappend problems "pattern $pattern matches no chained flop"
+    }
+    incr matched [llength $names]
+  }
+  foreach chain $chains {
+    set last [lindex [dict keys $chain] 0]
+    if {$last eq ""} {
+      continue
+    }
+    foreach pattern $scan_no_end {
+      if {[string match $pattern [$last getName]]} {
+        lappend problems "a chain ends on [$last getName]"
+      }
+    }
+  }
+  set value "[llength $scan_no_end] patterns, $matched flops"
+  if {[llength $chains] != $scan_chains} {
+    return [list $value "not every chain could be traced"]
+  }
+  if {[llength $problems] > 0} {
+    return [list $value "[llength $problems] problems, such as [lindex $problems 0]"]
+  }
+  list $value
+}
+
 check longest_chain {
   set limit [dict get $target_chain_length $revision]
   set longest [tcl::mathfunc::max 0 {*}[lmap chain $chains {dict size $chain}]]
