@@ -435,9 +435,9 @@ signoff: handoff
 
 # CI runs the quick checks first, so that a broken bench fails early, then
 # the comparison of the two revisions' port traces, then the flow through
-# routing at every level with the checks on its results.
-.PHONY: ci ci-checks ci-flow
-ci: ci-checks compare-revisions ci-flow
+# routing at every level of both revisions with the checks on its results.
+.PHONY: ci ci-checks ci-flow ci-flow-final
+ci: ci-checks compare-revisions ci-flow ci-flow-final
 
 # Mutants run from the first passing bench on, and coverage from RTL freeze
 # on. Each level has its own output folder, since a run empties its folder.
@@ -453,14 +453,20 @@ ci-checks:
 	done; \
 	exit $$failed
 
+# The final revision's run lays out its slice and top on the base's aligner,
+# which the base's run has checked.
 ci-flow: $(foreach level,$(LEVELS),eco-$(level) equiv-eco-$(level))
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/2_place.def \
+	for config in $(signoff_configs); do \
+	  level=$${config%_final}; \
+	  signoff run signoff/$$config.toml --early $(BUILD)/$$level/2_place.def \
 	    --out $(BUILD)/signoff/early_$$level || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory SIM_CHECK_STAGE=eco check-scan check-reset || failed=1; \
 	exit $$failed
+
+ci-flow-final: ci-flow
+	@$(MAKE) --no-print-directory REVISION=final ci-flow
 
 # The documents' small pictures: the routed top, each placed partition and
 # the routed slice, drawn from the DEFs
