@@ -57,7 +57,11 @@ core_clk runs at 1.41 GHz (709.2 ps) and fab_clk at 500 MHz. The two are
 asynchronous. core_rst_n may be asserted at any time and must be asserted
 after power-up, because the register crossing is initialized only by it.
 fab_rst_n must be released on a fab_clk edge, as AHB requires, and may be
-asserted at any time.
+asserted at any time. fab_clk must run whenever core_rst_n is asserted and
+until the fabric domain sees the core running, or every later access to a
+core register waits without end until a core reset with fab_clk running. The
+register crossing works for fab_clk periods between about two and eight
+core_clk periods (2.0 ns against 709.2 ps in service).
 
 The core ports take their first transfer at the fifth core_clk edge after
 core_rst_n rises. The switch's timestamp correction may take the latencies
@@ -125,15 +129,16 @@ courser, final              386.7 / 233.6    268.8       0.97      35
 ==========================  ===============  ==========  ========  ======
 
 The IR drop limits are 0.5 % in a partition and 2.5 % at the top, within the
-block's 3 % per rail. The top's power is its own cells' power plus each
-partition's power from the partition's own sign-off run, as the notes of the
-power check in run 35 say. The final top read 215.8 mW in run 34 and the base
-top 200.8 mW in run 20, on the layouts that read 268.8 and 253.7 mW in runs 35
-and 24: in runs 20 and 34 the levels check found no run of the aligner that
-had judged the aligner's GDS at hand, and the difference, 52.9 and 53.0 mW, is
-the aligner's own 52.9 mW. The figures of runs 24 and 35 count every
-partition. Of the 15.0 mW between the revisions' tops, 14.9 mW is the four
-final slices' 3.7 mW each.
+block's 3 % per rail. The top's 0.97 % was taken with ideal feeds at the M9
+pins, and is to be checked again with the package's bumps. The top's power is
+its own cells' power plus each partition's power from the partition's own
+sign-off run, as the notes of the power check in run 35 say. The final top
+read 215.8 mW in run 34 and the base top 200.8 mW in run 20, on the layouts
+that read 268.8 and 253.7 mW in runs 35 and 24: in runs 20 and 34 the levels
+check found no run of the aligner that had judged the aligner's GDS at hand,
+and the difference, 52.9 and 53.0 mW, is the aligner's own 52.9 mW. The
+figures of runs 24 and 35 count every partition. Of the 15.0 mW between the
+revisions' tops, 14.9 mW is the four final slices' 3.7 mW each.
 
 7. Revisions
 ============

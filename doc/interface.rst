@@ -53,8 +53,9 @@ u_slice3    12      67:56
 
 core_rst_n is synchronized in the top. While the core is in reset:
 
-* dec_ words are ignored,
+* words on dec_data are ignored,
 * enc_valid, every shim_rx{i}_valid and every shim_tx{i}_ready are low,
+  and are sampled low by the fourth core_clk edge after core_rst_n falls,
 * enc_ready and shim_rx{i}_ready are ignored,
 * every AHB access to a core register gets an ERROR response and is never
   performed later, and an access in flight when the reset asserts ends with
@@ -71,19 +72,22 @@ Port                  First transfer after core_rst_n rises
 dec_valid, dec_data   the word sampled by edge 5; words sampled by edges 1 to 4 are
                       dropped
 enc_ready             the grant sampled by edge 5 is the first that is served
-shim_tx{i}_ready      rises after edge 5 at the earliest, so the first block is
-                      taken by edge 6
+shim_tx{i}_ready      rises after edge 5, so the first block is taken by edge 6
 shim_rx{i}_valid      low until data has crossed the block
 ====================  =============================================================
 
 The fabric domain sees a copy of the core reset state through a synchronizer.
 That copy stays asserted for at least 8 core_clk cycles after core_rst_n
-falls, however short the pulse, so that the fabric domain always sees it. It
-drops at most 8 core_clk cycles after the core leaves reset, and the fabric
-domain sees the core running at most 8 fab_clk cycles after core_rst_n rises.
-Accesses before that get ERROR, and every access whose address phase comes
-after it is performed. The core's register crossing is initialized only by the
-core reset, so core_rst_n must be asserted after power-up.
+falls, however short the pulse. It drops at most 8 core_clk cycles after the
+core leaves reset, and at the rated clocks the fabric domain sees the core
+running at most 8 fab_clk cycles after core_rst_n rises. Accesses before that
+get ERROR, and every access whose address phase comes after it is performed.
+The core takes requests only after the fabric domain has seen the copy
+asserted, so fab_clk must run whenever core_rst_n is asserted and until the
+fabric domain sees the core running. If no fab_clk edge samples the copy,
+every later access to a core register waits without end, and only a core reset
+with fab_clk running clears this. The core's register crossing is initialized
+only by the core reset, so core_rst_n must be asserted after power-up.
 
 2.2 Fabric reset
 ----------------
@@ -91,21 +95,22 @@ core reset, so core_rst_n must be asserted after power-up.
 fab_rst_n resets the AHB-Lite bridge alone, and the core keeps running and
 passing traffic. Its assertion passes two fab_clk synchronizer stages, so
 the bridge is reset by the third fab_clk edge that samples fab_rst_n low,
-and ahb_hreadyout is high from the fourth such edge until the release. The
-release takes effect at the first fab_clk edge that samples fab_rst_n high,
-so an access whose address phase is sampled by that edge is taken. A pulse
-that fewer than three edges sample does not reset the bridge. An access in
-progress then runs to its end, and the first access after the pulse may get
-wait states before it is taken.
+and ahb_hreadyout is high and ahb_hresp low from the fourth such edge until
+the release. The release takes effect at the first fab_clk edge that samples
+fab_rst_n high, so an access whose address phase is sampled by that edge is
+taken. A pulse that fewer than three edges sample does not reset the bridge.
+An access in progress then runs to its end, and the first access after the
+pulse may get wait states before it is taken.
 
 An accepted access waits three fab_clk cycles, and until the previous core
 access has ended, before its request goes to the core. A fabric reset that
 takes effect before its request goes cancels it, and it is not performed. This
-keeps a word captured while the reset asserts from reaching the core. An access whose request has gone to the core is performed
-exactly once with its own address and data, and its response is dropped if
-the bridge has been reset meanwhile. After a fabric reset the bridge starts
-no new core access until that access has ended. An access that arrives in
-that time is held with wait states and then performed.
+keeps a word captured while the reset asserts from reaching the core. An
+access whose request has gone to the core is performed exactly once with its
+own address and data, and its response is dropped if the bridge has been reset
+meanwhile. After a fabric reset the bridge starts no new core access until
+that access has ended. An access that arrives in that time is held with wait
+states and then performed.
 
 3. Data formats
 ===============
@@ -138,7 +143,9 @@ block uses and the testbench checks.
 
 Reverse transcoding restores the removed nibble from the retained one with
 the following table, which covers every block type of IEEE 802.3 clause 82.
-A retained nibble of 0 restores 0x00.
+A retained nibble of 0 restores 0x00. A 257b block with bit 0 = 0 and all
+four flags 1 is not legal. It gives four data blocks of undefined content,
+and alignment is kept.
 
 ========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 Retained  0x1   0x2   0x3   0x4   0x5   0x6   0x7   0x8   0x9   0xA   0xB   0xC   0xD   0xE   0xF
@@ -220,14 +227,14 @@ data slots (0 to 2) that a transmit request asks for.
 
 The decoder interface is valid only and can't be held.
 
-==============  =====  =========================================================
-Port            Dir    Function
-==============  =====  =========================================================
-dec_valid       in     dec_data holds a word of the message stream
-dec_data[319:0] in     Message word, bit 0 first
-dec_am          in     The word holds the first bit of an alignment-marker group
-dec_am_pos[8:0] in     Position in the word of that bit, 0 to 319
-==============  =====  =========================================================
+================  =====  =========================================================
+Port              Dir    Function
+================  =====  =========================================================
+dec_valid         in     dec_data holds a word of the message stream
+dec_data[319:0]   in     Message word, bit 0 first
+dec_am            in     The word holds the first bit of an alignment-marker group
+dec_am_pos[8:0]   in     Position in the word of that bit, 0 to 319
+================  =====  =========================================================
 
 The aligner is out of lock after reset and drops every word until the first
 dec_am, which locks it without counting a lock loss. A dec_am at any slot
@@ -246,15 +253,15 @@ in cycle t exactly when enc_ready was high in cycle t - L, and the encoder
 takes every such word. L is counted from the enc_ready pin to enc_data and
 includes the round trip through the slices.
 
-==============  =====  =========================================================
-Port            Dir    Function
-==============  =====  =========================================================
-enc_ready       in     Grant for the word L cycles later
-enc_valid       out    enc_data holds a word
-enc_data[319:0] out    Message word, bit 0 first
-enc_am          out    The word holds the first bit of a marker group
-enc_am_pos[8:0] out    Position in the word of that bit
-==============  =====  =========================================================
+================  =====  =========================================================
+Port              Dir    Function
+================  =====  =========================================================
+enc_ready         in     Grant for the word L cycles later
+enc_valid         out    enc_data holds a word
+enc_data[319:0]   out    Message word, bit 0 first
+enc_am            out    The word holds the first bit of a marker group
+enc_am_pos[8:0]   out    Position in the word of that bit
+================  =====  =========================================================
 
 enc_am_pos has a meaning only in a word with enc_am high, and enc_data,
 enc_am and enc_am_pos have none while enc_valid is low. The first word after
@@ -318,7 +325,8 @@ accesses get a two-cycle ERROR response and change nothing: any size other
 than 2, an address with bits 1:0 not zero, an address outside the map of
 section 7, a register that the node at that address does not have, and any
 access while the core is in reset. Every other access is carried to the core
-and ended with wait states, usually 10 to 40 fab_clk cycles.
+and ended with wait states, at most 40 fab_clk cycles at the rated clocks. A
+write takes effect in the core before its response.
 
 5. Partition ports
 ==================
@@ -329,49 +337,49 @@ register, and every partition input is captured in a flip-flop.
 5.1 courser_aligner
 -------------------
 
-==================================  =====  =============================================
-Port                                Dir    Function
-==================================  =====  =============================================
-core_clk, rst_n                     in     Clock and synchronous reset
-dec_valid, dec_data, dec_am,        in     Decoder interface (section 4.1)
+==================================  ======  =============================================
+Port                                Dir     Function
+==================================  ======  =============================================
+core_clk, rst_n                     in      Clock and synchronous reset
+dec_valid, dec_data, dec_am,        in      Decoder interface (section 4.1)
 dec_am_pos
-enc_ready                           in     Encoder grant
-enc_valid, enc_data, enc_am,        out    Encoder interface (section 4.2)
+enc_ready                           in      Encoder grant
+enc_valid, enc_data, enc_am,        out     Encoder interface (section 4.2)
 enc_am_pos
-spine_rx_out[535:0]                 out    Receive bundle, slot k for instance k
-spine_req_out[1:0]                  out    Transmit request, data slots wanted
-spine_tx_in[535:0]                  in     Transmit bundle, slot k from instance k
-spine_tx_count_in[1:0]              in     Count carried back with the bundle
-ring_req_in[42:0], ring_req_out     in/out Register ring requests
-ring_rsp_in[33:0], ring_rsp_out     in/out Register ring responses
-scan_en, test_mode, scan_in,        in/out Scan
+spine_rx_out[535:0]                 out     Receive bundle, slot k for instance k
+spine_req_out[1:0]                  out     Transmit request, data slots wanted
+spine_tx_in[535:0]                  in      Transmit bundle, slot k from instance k
+spine_tx_count_in[1:0]              in      Count carried back with the bundle
+ring_req_in[42:0], ring_req_out     in/out  Register ring requests
+ring_rsp_in[33:0], ring_rsp_out     in/out  Register ring responses
+scan_en, test_mode, scan_in,        in/out  Scan
 scan_out
-==================================  =====  =============================================
+==================================  ======  =============================================
 
 5.2 courser_slice
 -----------------
 
-===========================  =====  ===================================================
-Port                         Dir    Function
-===========================  =====  ===================================================
-core_clk, rst_n              in     Clock and synchronous reset
-chain_rx_in[535:0]           in     Receive bundle, slot 0 is this slice's
-chain_rx_out[401:0]          out    Slots 1 to 3 of chain_rx_in, moved down by one
-chain_req_in[1:0]            in     Transmit request travelling out
-chain_req_out[1:0]           out    The same, one cycle later
-chain_tx_in[401:0]           in     Transmit bundle from farther slices
-chain_tx_count_in[1:0]       in     Count carried with it
-chain_tx_out[535:0]          out    This slice's slot in slot 0, the rest moved up
-chain_tx_count_out[1:0]      out    The count, one cycle later
-ring_req_in, ring_req_out    in/out Register ring requests
-ring_rsp_in, ring_rsp_out    in/out Register ring responses
-shim_rx_valid, _ready,       out/in Receive instance stream (section 4.3)
+=============================  ======  ===================================================
+Port                           Dir     Function
+=============================  ======  ===================================================
+core_clk, rst_n                in      Clock and synchronous reset
+chain_rx_in[535:0]             in      Receive bundle, slot 0 is this slice's
+chain_rx_out[401:0]            out     Slots 1 to 3 of chain_rx_in, moved down by one
+chain_req_in[1:0]              in      Transmit request travelling out
+chain_req_out[1:0]             out     The same, one cycle later
+chain_tx_in[401:0]             in      Transmit bundle from farther slices
+chain_tx_count_in[1:0]         in      Count carried with it
+chain_tx_out[535:0]            out     This slice's slot in slot 0, the rest moved up
+chain_tx_count_out[1:0]        out     The count, one cycle later
+ring_req_in, ring_req_out      in/out  Register ring requests
+ring_rsp_in, ring_rsp_out      in/out  Register ring responses
+shim_rx_valid, _ready,         out/in  Receive instance stream (section 4.3)
 _data[256:0], _am
-shim_tx_valid, _ready,       in/out Transmit instance stream
+shim_tx_valid, _ready,         in/out  Transmit instance stream
 _data[256:0], _am
-scan_en, test_mode, scan_in, in/out Scan
+scan_en, test_mode, scan_in,   in/out  Scan
 scan_out
-===========================  =====  ===================================================
+=============================  ======  ===================================================
 
 Each slice adds exactly one cycle on chain_rx, chain_req and chain_tx. The
 top ties chain_rx_in slots that no slice feeds and chain_tx_in of u_slice3 to
@@ -390,12 +398,15 @@ which dec_data holds the last bit of a data slot to the cycle in which its
 blocks are on spine_rx_out is 6 cycles for every slot at every offset. Block
 contents are undefined where their valid bits are low.
 
-Each slice keeps its instance's blocks in a 256-block buffer. After reset it
+Each slice keeps its instance's blocks in a 256-block buffer, which includes
+the blocks in the output queue and the shim register. After reset it
 offers nothing until the first block has arrived. From then on it offers a
 257b block on shim_rx when the next position of its marker period is a
 marker slot, or when it holds four blocks for a data position, and the first
 block offered is marker slot 0. A block that arrives with the buffer full is
-dropped and counted in RX_OVERFLOW.
+dropped and counted in RX_OVERFLOW. When nothing is queued ahead of it, a
+block is offered within 24 cycles of the decoder word that completes its
+slot.
 
 6.2 Transmit
 ------------
@@ -420,15 +431,20 @@ shim_tx{i}_am high are dropped.
 
 After reset, and after it has run empty (a request found fewer blocks than it
 asked for), a slice answers requests with data only once its transmit buffer
-holds TX_START_FILL blocks (48 at reset).
-Until then, and whenever it holds fewer blocks than a request asks for, it
-marks the missing blocks invalid. The aligner sends the error control block
-in place of each invalid block, so only that instance is disturbed. A slice
-counts each invalid block in TX_UNDERFLOW once it has started for the first
-time after reset, refills after running empty included, and the aligner
-counts the error blocks of each instance in TX_ERROR{i}. Both also count the
-error block of a slot whose first bits were sent in an encoder word when no
-later grant arrived to complete it.
+holds TX_START_FILL blocks (48 at reset). Until then, and whenever it holds
+fewer blocks than a request asks for, it marks the missing blocks invalid,
+and the blocks it holds go to the earlier slots of the request. The fill is
+compared with TX_START_FILL as it stands, and a slice that has started stays
+started until a request finds it short, even if the value is raised. A block
+taken from shim_tx{i} can answer a request within 8 cycles.
+
+The aligner sends the error control block in place of each invalid block, so
+only that instance is disturbed. A slice counts each invalid block in
+TX_UNDERFLOW once it has started for the first time after reset, refills
+after running empty included, and the aligner counts the error blocks of each
+instance in TX_ERROR{i}. Both also count the error block of a slot whose
+first bits were sent in an encoder word when no later grant arrived to
+complete it.
 
 7. Registers
 ============
@@ -462,7 +478,8 @@ Offset    Name          Type  Reset        Function
 0x000     ID            RO    0x43465801   Block identifier and revision
 0x004     SCRATCH       RW    0x00000000   Free for software
 0x008     RX_BLOCKS     CNT   0            Data slots dealt to the slices
-0x00C     TX_BLOCKS     CNT   0            Data slots returned by the slices
+0x00C     TX_BLOCKS     CNT   0            Data slots returned by the slices, counted
+                                           as TX_DATA_SLOTS (section 7.2)
 ========  ============  ====  ===========  ==============================================
 
 7.2 Aligner registers
@@ -485,9 +502,13 @@ Offset    Name            Type  Reset        Function
 0x2C      TX_ERROR3       CNT   0            Error blocks sent for instance 3
 ========  ==============  ====  ===========  ==============================================
 
-TX_AM_PERIOD is read at the start of each marker group. The first group is
-sent with the first granted word, so a value written before the first grant
-applies from the start.
+TX_DATA_SLOTS counts every data slot, error blocks included, between its
+grant and the word that sends its first bit.
+
+TX_AM_PERIOD is read within 8 cycles after the grant of the word that holds
+a marker group's first bit, and sets the distance to the next group.
+The first group is sent with the first granted word, so a value written
+before the first grant applies from the start.
 
 7.3 Slice registers
 -------------------
@@ -495,8 +516,13 @@ applies from the start.
 ========  ==============  ====  ===========  ==============================================
 Offset    Name            Type  Reset        Function
 ========  ==============  ====  ===========  ==============================================
-0x00      STATUS          RO    0            Bits 8:0 receive fill in blocks, bits 24:16
-                                             transmit fill, bit 31 transmit started
+0x00      STATUS          RO    0            Bits 8:0 receive fill, the 66b blocks taken
+                                             from the spine and not yet taken by the
+                                             shim. Bits 24:16 transmit fill, the 66b
+                                             blocks written to the transmit buffer and
+                                             not yet sent toward the aligner. Bit 31
+                                             high while the slice answers requests
+                                             with data.
 0x04      MARKER_PERIOD   RW    81920        Q in 257b blocks (bits 19:0), 20 to 2^20 - 1
 0x08      TX_START_FILL   RW    48           Start fill in 66b blocks (bits 7:0), 8 to 200
 0x0C      RX_OVERFLOW     CNT   0            66b blocks dropped with the buffer full
@@ -505,8 +531,9 @@ Offset    Name            Type  Reset        Function
 0x18      TX_UNDERFLOW    CNT   0            66b blocks marked invalid after start
 ========  ==============  ====  ===========  ==============================================
 
-MARKER_PERIOD is read at each marker slot 0, so a value written before the
-first receive block arrives applies from the start.
+MARKER_PERIOD is read as each marker slot 0 is prepared, up to eight blocks
+before the shim takes it, so a value written before the first receive block
+arrives applies from the start.
 
 The final revision adds the test pattern registers below to each slice
 (section 9). In the base revision these offsets are registers that the node
@@ -605,7 +632,8 @@ Unit        Action
 Receive     Replaces each data slot sent on shim_rx{i} by the next pattern block.
 generator   The pattern advances one block for each data slot that the shim takes.
 Receive     Checks the data slots that the slice would send on shim_rx{i} with its
-checker     receive generator disabled, in the order in which the shim takes them.
+checker     receive generator disabled, in order, as they enter the slice's output
+            queue, ahead of the shim.
 Transmit    Replaces each data slot taken from shim_tx{i} by the next pattern block
 generator   before the slice reverse-transcodes it toward the aligner.
 Transmit    Checks the data slots taken from shim_tx{i}, in the order taken.
@@ -622,12 +650,12 @@ blocks, overflow and underflow count as in the base revision.
 9.3 Generator
 -------------
 
-A generator that is enabled starts at pattern block 0 with the seed. Each
-data slot is either replaced whole or passed whole. After a write that
-enables a generator, at most two data slots that the slice had already
-prepared may still pass unchanged, and every later data slot is replaced, in
-pattern order from block 0. After a write that disables it, at most two data
-slots may still carry the pattern, and every later data slot passes
+A generator that is enabled starts at pattern block 0 with the seed. Each data
+slot is either replaced whole or passed whole. After a write that enables a
+generator, at most two data slots taken after the write's response may still
+pass unchanged, and every later data slot is replaced, in pattern order from
+block 0. After a write that disables it, at most two data slots taken after
+the response may still carry the pattern, and every later data slot passes
 unchanged. Enabling it again starts again from block 0. Core reset disables
 it.
 

@@ -93,6 +93,11 @@ at most two 66b blocks per cycle and 1.108 on average. The spine carries two
 slice's shim side: four lanes move one 257b block per cycle (372 Gb/s), two
 lanes one every two cycles (186 Gb/s), against a 103 Gb/s instance.
 
+On receive the shim side of a slice loses a cycle for each word written to
+its single-port receive SRAM, so with a backlog it passes about 0.74 blocks
+per cycle while the decoder runs at its full rate, and one per cycle
+otherwise.
+
 3. Latency
 ==========
 
@@ -295,11 +300,11 @@ Decide   Sum of the parts, fail at 32 or more, loss at the fourth failing    10
 A lock found in the count stage applies at once to the block being compared,
 so the block after the locking one is already compared with the free-running
 reference and counted. A loss found in the decide stage stops the count of
-the two blocks behind it. Those two blocks are compared with the
-free-running reference and do not reload it, so a correct pattern stream
-locks the checker again on the fourth checked block after the loss.
-Disabling a checker clears its lock and drops the counts still in its
-pipeline.
+the checked blocks behind it in the pipeline, up to two. Those blocks are
+compared with the free-running reference and do not reload it, so a correct
+pattern stream locks the checker again within the fourth checked block after
+the loss. Disabling a checker clears its lock and drops the counts still in
+its pipeline.
 
 The error and lock-loss counters take the decide stage's result one cycle
 later. Each keeps 32 bits, of which the low nine take the increment and the
