@@ -102,8 +102,11 @@ set sram_clock_buffer   {final 1}
 # padding took more than their setup budget (run 27). Each gate gets a clock
 # buffer of its own beside the leaf buffer (cts.tcl). With the input gate
 # alone the slice missed setup by 7.9 ps after the eco rounds (run 28), and
-# with both it met (run 29).
-set cts_gate_buffers    {final {u_tx.u_input_gate.u_icg u_rx.u_queue.u_output_gate.u_icg}}
+# with both it met (run 29). The base revision's slice of run 49 missed in the
+# same way, by 2.1 ps of setup on its shim input registers and 2.5 ps of hold
+# on the output queue after the eco rounds, so it takes the buffers too.
+set gate_buffered_icgs  {u_tx.u_input_gate.u_icg u_rx.u_queue.u_output_gate.u_icg}
+set cts_gate_buffers    [dict create base $gate_buffered_icgs final $gate_buffered_icgs]
 set cts_gate_buffer     BUFx12f_ASAP7_75t_L
 
 # Common mean latency of the partitions' registers at SS, the slice's own
