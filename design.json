@@ -160,8 +160,8 @@
       "+test=offsets",
       "+test=stall",
       "+test=start_fill",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=core_reset,short_core_reset",
+      "+test=fabric_reset,fabric_reset_data",
       "+test=registers",
       "+test=grants",
       "+test=long_count"
