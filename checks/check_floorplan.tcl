@@ -28,6 +28,11 @@ set target_utilization {
   final {slice 64.0 aligner 60.0}
 }
 set target_utilization_band 3.0
+
+# The targets are routed figures, and the tree, hold padding and repair add
+# to the placed cells: 3.4 to 4.1 points in the slices (runs 19, 30 and 51)
+# and 1.7 in the aligner. The placed band reaches that much lower.
+set target_routing_growth   4.0
 set target_chain_length     {base 850 final 1000}
 set target_signal_layer     {partition 6 top 7}
 set target_supply_layer     {partition 6 top 9}
@@ -246,7 +251,7 @@ check outline {
 if {$level_kind eq "partition"} {
   check utilization {
     set planned [dict get $target_utilization $revision $level]
-    set low [expr {$planned - $target_utilization_band}]
+    set low [expr {$planned - $target_utilization_band - $target_routing_growth}]
     set high [expr {min($planned + $target_utilization_band, [dict get $target_utilization final $level])}]
     set used 0.0
     foreach inst [$block getInsts] {
