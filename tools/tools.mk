@@ -141,6 +141,10 @@ equiv_synth = ( rm -rf $(2) && mkdir -p $(2)/in && \
 scan_out_to_wire := perl -0pe 's/^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)/$$1wire$$2/m; \
                                 s/\n\s*scan_out\s*,//; s/,\s*\n\s*scan_out\s*\)/)/'
 
+# Reference reading words: black boxes, then the revision's macros
+# equiv_reference_words BLACK BOXES, MACROS
+equiv_reference_words = $(foreach module,$(1),--blackbox $(module)) $(foreach macro,$(2),-D $(macro))
+
 # equiv_layout NETLIST, SYNTHESIS FOLDER, WORK FOLDER, TOP, CLOCKS, SOURCES, READ WORDS
 equiv_layout = ( rm -rf $(3) && mkdir -p $(3)/in && \
   $(SYNTH) ref --top $(4) --lib "$(LIBS_SS_LVT) $(MACRO_LIBS)" $(7) --remove-port scan_out \
