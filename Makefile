@@ -289,7 +289,7 @@ $(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth/equiv.pass
 # A layout database's netlist against the RTL, as equiv-STAGE-LEVEL. The
 # netlist is written from the database here, so that every stage can be
 # checked.
-reference_words = $(foreach module,$(blackboxes_$(1)),--blackbox $(module))
+reference_words = $(call equiv_reference_words,$(blackboxes_$(1)),$(defines_$(1)))
 
 $(BUILD)/%/equiv/netlist.tcl:
 	@mkdir -p $(@D)
