@@ -820,3 +820,102 @@ standard cell area without fill, decap and taps.
      - not read
      - 30 markers
      - n/a
+   * - 49
+     - slice, chain stage reset
+     - eco (missed after six rounds)
+     - -2.1
+     - -2.5
+     - -2.5
+     - 0
+     - 0
+     - not read
+   * - 49
+     - slice (final), chain stage reset
+     - final
+     - +2.1
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 3,915
+   * - 50
+     - slice, eco step on sizes and thresholds
+     - eco (trial, not kept; sign-off slack -0.65 / +2.57 ps)
+     - +0.1
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - not read
+   * - 51
+     - slice, shim gate clock buffers
+     - final
+     - +1.8
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 3,189
+   * - 51
+     - courser
+     - final
+     - +52.0
+     - 0
+     - +5.1
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,108
+   * - 51
+     - courser (final)
+     - final
+     - +36.1
+     - 0
+     - +5.1
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,113
+   * - 52
+     - aligner
+     - sign-off, SIGNOFF PASS
+     - +14.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,633
+   * - 53
+     - slice
+     - sign-off, SIGNOFF PASS
+     - +3.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 3,189
+   * - 54
+     - courser
+     - sign-off, SIGNOFF PASS
+     - +66.3
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 1,108
+   * - 55
+     - slice (final)
+     - sign-off, SIGNOFF PASS
+     - +5.8
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 3,915
+   * - 56
+     - courser (final)
+     - sign-off, SIGNOFF PASS
+     - +70.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,113

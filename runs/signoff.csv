@@ -17,65 +17,65 @@ aligner,synth_cells,33230
 aligner,timed_endpoints,43964
 aligner,tx_latency_spread,0
 aligner,wire_length_um,322252
-courser,bench_cycles,7866
+courser,bench_cycles,7976
 courser,bench_rx_gbps,413.1
 courser,bench_tx_gbps,408.8
-courser,cell_area_um2,1123.58
+courser,cell_area_um2,1107.66
 courser,core_area_um2,120804
 courser,die_area_um2,121567
 courser,excepted_endpoints,384
 courser,exceptions,16
-courser,hold_slack_ns,0.004974
+courser,hold_slack_ns,0.005552
 courser,max_delays_ns,0.7092
 courser,period_ns,0.7092
-courser,power_mw,253.727
-courser,setup_slack_ns,0.048055
-courser,synth_cells,3143
+courser,power_mw,250.831
+courser,setup_slack_ns,0.066319
+courser,synth_cells,3146
 courser,timed_endpoints,18796
-courser,wire_length_um,321139
-courser-final,bench_cycles,7866
+courser,wire_length_um,321674
+courser-final,bench_cycles,7976
 courser-final,bench_rx_gbps,413.1
 courser-final,bench_tx_gbps,408.8
-courser-final,cell_area_um2,1111.45
+courser-final,cell_area_um2,1112.57
 courser-final,core_area_um2,120804
 courser-final,die_area_um2,121567
 courser-final,excepted_endpoints,384
 courser-final,exceptions,16
-courser-final,hold_slack_ns,0.004818
+courser-final,hold_slack_ns,0.005234
 courser-final,max_delays_ns,0.7092
 courser-final,period_ns,0.7092
-courser-final,power_mw,268.768
-courser-final,setup_slack_ns,0.077068
-courser-final,synth_cells,3143
+courser-final,power_mw,266.134
+courser-final,setup_slack_ns,0.070141
+courser-final,synth_cells,3146
 courser-final,timed_endpoints,18796
-courser-final,wire_length_um,321800
-slice,bench_cycles,7866
+courser-final,wire_length_um,320982
+slice,bench_cycles,7976
 slice,bench_rx_gbps,413.1
 slice,bench_tx_gbps,408.8
-slice,cell_area_um2,3251.85
+slice,cell_area_um2,3188.53
 slice,core_area_um2,10922.1
 slice,die_area_um2,11189.8
 slice,excepted_endpoints,0
 slice,exceptions,4
-slice,hold_slack_ns,0.002788
+slice,hold_slack_ns,0.001393
 slice,period_ns,0.7092
-slice,power_mw,47.9862
-slice,setup_slack_ns,0.004836
-slice,synth_cells,11705
+slice,power_mw,47.242
+slice,setup_slack_ns,0.0039
+slice,synth_cells,11681
 slice,timed_endpoints,25296
-slice,wire_length_um,279530
-slice-final,bench_cycles,7866
+slice,wire_length_um,271952
+slice-final,bench_cycles,7976
 slice-final,bench_rx_gbps,413.1
 slice-final,bench_tx_gbps,408.8
-slice-final,cell_area_um2,3966.94
+slice-final,cell_area_um2,3915.2
 slice-final,core_area_um2,10922.1
 slice-final,die_area_um2,11189.8
 slice-final,excepted_endpoints,0
 slice-final,exceptions,4
-slice-final,hold_slack_ns,0.000377
+slice-final,hold_slack_ns,0.001002
 slice-final,period_ns,0.7092
-slice-final,power_mw,51.7236
-slice-final,setup_slack_ns,0.001338
-slice-final,synth_cells,16275
+slice-final,power_mw,51.105
+slice-final,setup_slack_ns,0.005804
+slice-final,synth_cells,16252
 slice-final,timed_endpoints,27548
-slice-final,wire_length_um,364783
+slice-final,wire_length_um,346615
