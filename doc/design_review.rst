@@ -212,8 +212,9 @@ benches named are the top testbench (courser_tb) and the aligner testbench
      - The final revision had flow settings of its own, so the drop record
        compared two flows as well as two RTL trees.
      - medium
-     - Open: the SRAM and shim-gate clock buffers and the corner cap are
-       still the final's alone.
+     - Open: the SRAM clock buffers and the corner cap are still the
+       final's alone. The shim gates' clock buffers serve both revisions
+       since run 51.
      - None yet.
    * - F12
      - The Design Specification's floorplan section still gave the first
@@ -228,8 +229,34 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        (6.6 ps against 5.0 ps).
      - medium
      - Open. Run 47 aimed the partitions' repair on extracted wires at
-       5 ps of hold; not yet in the flow.
-     - None yet.
+       5 ps of hold; not yet in the flow. In runs 53 to 56 the slices sign
+       off with +1.4 and +1.0 ps of hold, the base top's pin skew at FF is
+       3.5 ps, and the final top's at SS is 13.5 ps against 10 ps.
+     - Target check after runs 52 to 56.
+   * - F14
+     - A core reset shorter than three core_clk cycles left bundles,
+       requests and counts in the slices' chain stages, which took no reset:
+       shim_rx1 to shim_rx3 offered blocks from before the reset, and
+       TX_BLOCKS counted more than the data slots sent after it.
+     - high
+     - The chain stages' valid bits, requests and counts clear while the
+       slice's rst_n is low.
+     - courser_tb +test=short_core_reset (failed before the fix, run 49).
+   * - F15
+     - A fall of fab_rst_n between a write's address phase and the capture
+       of its data let the request go before the reset acted, so a master
+       cleared by the reset wrote zero.
+     - high
+     - The wait before the request counts two cycles from the capture of
+       the write data (C3).
+     - courser_tb +test=fabric_reset_data (failed before the fix, run 49).
+   * - F16
+     - The top's rule that no scan chain ends on a synchronizer's first
+       stage named u_sync, which no instance holds, so it never acted.
+     - medium
+     - The rule matches every first stage, and the floorplan and scan
+       check fails a rule that matches nothing.
+     - Floorplan and scan check, item chain_ends (run 51).
    * - F4
      - The shim pins over the SRAM column shared the corner above it with the
        left edge's chain pairs, whose only way into the logic passes the
@@ -326,8 +353,10 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        a mixed data word, which the running core then performs.
      - high
      - Assertion synchronized by two fab_clk stages; an accepted access waits
-       two fab_clk cycles, and a reset seen in that window cancels it.
-     - courser_tb +test=fab_reset, edge stepped across one fab_clk period.
+       three fab_clk cycles, two of them after the write data is captured,
+       and a reset that takes effect before the request goes cancels it.
+     - courser_tb +test=fab_reset, edge stepped across one fab_clk period,
+       and +test=fabric_reset_data, with HWDATA cleared at the fall.
        Simulation cannot show a partial capture, so the cancel window is the
        cover.
    * - C4
@@ -335,5 +364,6 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        fabric side, which then waits forever for an acknowledge.
      - high
      - The fabric copy of the core reset state is held for at least 8
-       core_clk cycles.
+       core_clk cycles, which fab_clk samples while it runs at a period
+       under eight core_clk periods (Integration Notes, section 3).
      - courser_tb +test=core_reset, 0.8 ns pulse during a register access.

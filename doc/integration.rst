@@ -121,24 +121,19 @@ and the top's power counts the partitions' copies too.
 Level, revision             Mean arrival,    Power       IR drop   Run
                             SS / FF (ps)     (mW)        (%)
 ==========================  ===============  ==========  ========  ======
-courser_aligner, both       218.4 / 131.9    53.0        0.21      24
-courser_slice, base         225.1 / 137.2    48.0        0.36      24
-courser_slice, final        234.4 / 145.2    51.7        0.36      33
-courser, base               345.3 / 214.5    253.7       0.97      24
-courser, final              386.7 / 233.6    268.8       0.97      35
+courser_aligner, both       218.4 / 131.9    52.9        0.21      52
+courser_slice, base         227.0 / 138.7    47.2        0.36      53
+courser_slice, final        241.4 / 145.2    51.1        0.36      55
+courser, base               387.5 / 239.9    250.8       1.05      54
+courser, final              399.3 / 244.8    266.1       0.97      56
 ==========================  ===============  ==========  ========  ======
 
 The IR drop limits are 0.5 % in a partition and 2.5 % at the top, within the
-block's 3 % per rail. The top's 0.97 % was taken with ideal feeds at the M9
+block's 3 % per rail. The top's figures were taken with ideal feeds at the M9
 pins, and is to be checked again with the package's bumps. The top's power is
 its own cells' power plus each partition's power from the partition's own
-sign-off run, as the notes of the power check in run 35 say. The final top
-read 215.8 mW in run 34 and the base top 200.8 mW in run 20, on the layouts
-that read 268.8 and 253.7 mW in runs 35 and 24: in runs 20 and 34 the levels
-check found no run of the aligner that had judged the aligner's GDS at hand,
-and the difference, 52.9 and 53.0 mW, is the aligner's own 52.9 mW. The
-figures of runs 24 and 35 count every partition. Of the 15.0 mW between the
-revisions' tops, 14.9 mW is the four final slices' 3.7 mW each.
+sign-off run, as the notes of the power check say. The final top reads
+15.3 mW more than the base, close to the four final slices' 3.9 mW each.
 
 7. Revisions
 ============
@@ -150,9 +145,9 @@ pin positions and macro placement, and the same aligner layout, so either
 drops into the same place. ``make`` builds the base revision's views in
 ``build/handoff`` and ``make REVISION=final`` the final revision's in
 ``build/final/handoff``. The final's slice and top keep every pin and macro
-of the base (run 30), and the final slice gives SIGNOFF PASS with sign-off's
+of the base (run 51), and the final slice gives SIGNOFF PASS with sign-off's
 frozen check of its ports, pins, pin order and outline against the base
-(run 33). The final's top was rebuilt on that slice; the README gives the
+(run 55). The final's top is built on that slice; the README gives the
 state of its sign-off.
 
 The final revision adds no port. Its registers sit on each slice's ring node,
