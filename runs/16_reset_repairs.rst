@@ -176,7 +176,10 @@ stopped on the equivalence of the final slice's eco netlist, NOT-EQUIVALENT
 with 572 registers without partner: the reference was read without the
 final revision's macro. Commits 15967a6 and d9e5b14 pass the revision's
 macros to the reference, and the final slice and top then proved
-equivalent.
+equivalent. A clean-clone `.ci/run` of commit d9e5b14 then passed in 25
+minutes, and its DEFs after the eco stage equal those that runs 52 to 56
+signed off, byte for byte (MD5 28f39892, 93be98be, 6c91f50c, 408da6c2 and
+fc01d742 for the aligner, slice, top, final slice and final top).
 
 5. Open
 =======

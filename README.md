@@ -49,7 +49,9 @@ the 10 ps share of the boundary budget; the flat check times the hops with
 +37.2 ps of setup across the boundaries). The floorplan check ran in those
 runs before its placed band was mended and failed the base slice's placed
 55.9 %; run again at commit 55eb1d7 on the same layouts, it passes at every
-level. The release 1.0 layouts had no ECO script or metal patch outside the
+level. A clean-clone `.ci/run` of commit d9e5b14 passed in 25 minutes and
+built the same DEFs after the eco stage, byte for byte, at every level of
+both revisions. The release 1.0 layouts had no ECO script or metal patch outside the
 flow's own stages, so none is kept aside.
 
 **Release 1.0 is declared at commit 0ea65bc** (run record "Runs 36 to 40:
