@@ -353,8 +353,9 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        a mixed data word, which the running core then performs.
      - high
      - Assertion synchronized by two fab_clk stages; an accepted access waits
-       three fab_clk cycles, two of them after the write data is captured,
-       and a reset that takes effect before the request goes cancels it.
+       at least three fab_clk cycles, two of them after the write data is
+       captured, and a reset that takes effect before the request goes
+       cancels it.
      - courser_tb +test=fab_reset, edge stepped across one fab_clk period,
        and +test=fabric_reset_data, with HWDATA cleared at the fall.
        Simulation cannot show a partial capture, so the cancel window is the

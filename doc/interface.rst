@@ -102,9 +102,12 @@ taken. A pulse that fewer than three edges sample does not reset the bridge.
 An access in progress then runs to its end, and the first access after the
 pulse may get wait states before it is taken.
 
-An accepted access waits three fab_clk cycles, and until the previous core
-access has ended, before its request goes to the core. A fabric reset that
-takes effect before its request goes cancels it, and it is not performed. This
+An accepted access waits three fab_clk cycles before its request goes to the
+core. One taken on the edge that ends an access to a core register waits
+three or four: four at fab_clk periods of two core_clk periods, either one at
+periods between two and four core_clk periods as the phase of the two clocks
+falls, and three at four core_clk periods and more. A fabric reset that takes
+effect before its request goes cancels it, and it is not performed. This
 keeps a word captured while the reset asserts from reaching the core. An
 access whose request has gone to the core is performed exactly once with its
 own address and data, and its response is dropped if the bridge has been reset
