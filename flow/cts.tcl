@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
+source $flow_dir/clock_pins.tcl
 
 # ------------------------------------------------------------------------------
 # Partition views for the tree
@@ -245,28 +246,10 @@ if {[info exists cts_insertion_target]} {
 # The tree leaves the partitions' clock pins some ps apart. Each pin has a
 # leaf buffer of its own, which takes the size that brings the pin closest to
 # the pins' mean arrival at SS and FF, each miss counted against its corner's
-# share of the skew budget (cts_pin_skew).
-proc pin_arrival {pin corner} {
-  tee -quiet -variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
-  set head "(core_clk ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no rising arrival at $pin"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-proc pin_arrivals {pins corner} {
-  set arrivals {}
-  foreach pin $pins {
-    lappend arrivals [pin_arrival $pin $corner]
-  }
-  return $arrivals
-}
-
+# share of the skew budget (cts_pin_skew). The eco stage sizes them again on
+# the extracted wires where the routed pins miss those shares.
 proc size_pin_driver {pin targets} {
-  set driver [[[[ord::get_db_block] findITerm $pin] getNet] getFirstOutput]
-  set name [[$driver getInst] getName]
+  set name [[pin_driver $pin] getName]
   set best ""
   foreach cell $::cts_pin_buffers {
     replace_cell $name $cell
@@ -286,12 +269,7 @@ proc size_pin_driver {pin targets} {
 }
 
 if {[info exists cts_pin_buffers]} {
-  set pins {}
-  foreach part $partitions {
-    foreach inst [instances_of courser_$part] {
-      lappend pins $inst/core_clk
-    }
-  }
+  set pins [partition_clock_pins]
   estimate_parasitics -placement
   set targets {}
   foreach corner {ss ff} {

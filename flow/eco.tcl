@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] load.tcl]
+source $flow_dir/clock_pins.tcl
 
 load_stage 5_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -51,6 +52,72 @@ if {[info exists eco_repair_design] && $eco_repair_design} {
   global_route -end_incremental
   detailed_route -output_drc $drc_report
   read_extracted_parasitics
+}
+
+# ------------------------------------------------------------------------------
+# Partition clock pins
+# ------------------------------------------------------------------------------
+
+# The tree sizes the pins' leaf buffers on placement estimates, and the routed
+# wires can leave the pins further apart than their shares of the skew budget
+# (cts_pin_skew). Where they do, each leaf buffer in turn takes the size that
+# gives the least skew over both corners on the extracted wires, each
+# corner's spread counted against its share, until a pass over the pins
+# changes none. The resized buffers are then placed and routed again.
+proc report_pin_arrivals {pins stage} {
+  foreach corner [dict keys $::cts_pin_skew] {
+    puts "eco: partition clock pins at $corner $stage: [lmap arrival [pin_arrivals $pins $corner] {format %.1f $arrival}] ps"
+  }
+}
+
+proc balance_pin_drivers {pins} {
+  set sized {}
+  for {set pass 0} {$pass < [llength $pins]} {incr pass} {
+    set changed 0
+    foreach pin $pins {
+      set driver [pin_driver $pin]
+      set name [$driver getName]
+      set best [[$driver getMaster] getName]
+      set best_cost [pin_skew_cost $pins]
+      set kept $best
+      foreach cell $::cts_pin_buffers {
+        replace_cell $name $cell
+        set cost [pin_skew_cost $pins]
+        if {$cost < $best_cost} {
+          set best $cell
+          set best_cost $cost
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $kept} {
+        puts [format "eco: %s takes %s for %s, skew cost %.3f" $name $best $pin $best_cost]
+        incr changed
+        dict set sized $name $best
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return [dict size $sized]
+}
+
+if {[info exists cts_pin_buffers]} {
+  set pins [partition_clock_pins]
+  report_pin_arrivals $pins routed
+  if {[pin_skew_cost $pins] > 1.0} {
+    global_route -start_incremental
+    set sized [balance_pin_drivers $pins]
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report
+    read_extracted_parasitics
+    report_pin_arrivals $pins "after resizing $sized buffers"
+    set report [open $timing_report a]
+    puts $report [format "pins     setup %8.2f ps  hold %8.2f ps" [worst_slack -max] [worst_slack -min]]
+    close $report
+  }
 }
 
 # ------------------------------------------------------------------------------
