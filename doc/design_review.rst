@@ -229,10 +229,12 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        (6.6 ps against 5.0 ps).
      - medium
      - Open. Run 47 aimed the partitions' repair on extracted wires at
-       5 ps of hold; not yet in the flow. In runs 53 to 56 the slices sign
-       off with +1.4 and +1.0 ps of hold, the base top's pin skew at FF is
-       3.5 ps, and the final top's at SS is 13.5 ps against 10 ps.
-     - Target check after runs 52 to 56.
+       5 ps of hold; not yet in the flow. The slices sign off with +1.4 and
+       +1.0 ps of hold (runs 53 and 58). The eco stage sizes the top's pin
+       buffers again on the extracted wires where the pins miss their
+       shares: the base top's pin skew is 3.8 ps at SS and 3.5 ps at FF,
+       the final top's 4.7 and 2.3 ps.
+     - Target check after runs 52 to 54 and 59.
    * - F14
      - A core reset shorter than three core_clk cycles left bundles,
        requests and counts in the slices' chain stages, which took no reset:
@@ -303,9 +305,11 @@ benches named are the top testbench (courser_tb) and the aligner testbench
        5.0 ps share of the boundary budget that the target check gives the
        pins; the check had not been run on these layouts before run 24.
      - low
-     - Open: the flat timing check passes with +13.7 ps of hold across the
-       boundaries at FF; balancing the pins needs a rebuild of the top.
-     - Target check in `make signoff` (run 24); signoff/pending.
+     - Closed: the base top's pins are 3.5 ps apart at FF since run 51,
+       and the eco stage sizes the pin buffers again on the extracted wires
+       where the pins miss their shares (final top 2.3 ps at FF and 4.7 ps
+       at SS, run 57).
+     - Target check in `make signoff` after runs 54 and 59.
    * - F1
      - The slice's grid landed on the SRAMs' 96 nm M4 supply bars with pads
        as tall as the bars, an even multiple of the 24 nm M4 width. The

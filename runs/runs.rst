@@ -919,3 +919,30 @@ standard cell area without fill, decap and taps.
      - 0
      - 0
      - 1,113
+   * - 57
+     - courser (final), pin buffers sized on extracted wires
+     - final
+     - +38.5
+     - 0
+     - +5.1
+     - 0
+     - 0 (1,135 on notch edges)
+     - 1,113
+   * - 58
+     - slice (final)
+     - sign-off, SIGNOFF PASS
+     - +5.8
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 3,915
+   * - 59
+     - courser (final)
+     - sign-off, SIGNOFF PASS
+     - +70.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 1,113

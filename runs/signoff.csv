@@ -36,7 +36,7 @@ courser,wire_length_um,321674
 courser-final,bench_cycles,7976
 courser-final,bench_rx_gbps,413.1
 courser-final,bench_tx_gbps,408.8
-courser-final,cell_area_um2,1112.57
+courser-final,cell_area_um2,1112.56
 courser-final,core_area_um2,120804
 courser-final,die_area_um2,121567
 courser-final,excepted_endpoints,384
@@ -44,11 +44,11 @@ courser-final,exceptions,16
 courser-final,hold_slack_ns,0.005234
 courser-final,max_delays_ns,0.7092
 courser-final,period_ns,0.7092
-courser-final,power_mw,266.134
+courser-final,power_mw,266.133
 courser-final,setup_slack_ns,0.070141
 courser-final,synth_cells,3146
 courser-final,timed_endpoints,18796
-courser-final,wire_length_um,320982
+courser-final,wire_length_um,320983
 slice,bench_cycles,7976
 slice,bench_rx_gbps,413.1
 slice,bench_tx_gbps,408.8

@@ -14,7 +14,7 @@ instance slice placed four times, with 16 SRAM macros in all.
 
 The picture shows the routed top of run 51 with the five partitions as their
 abstracts, drawn by `make picture` from the routed DEF. The final
-revision's top of run 51 and its slice, placed and routed, are in
+revision's top of run 57 and its slice, placed and routed, are in
 `doc/images/final_courser.png`, `doc/images/final_slice.png` and
 `doc/images/final_slice_routed.png`.
 
@@ -23,36 +23,46 @@ which adds the PRBS31 test pattern units to every slice (Interface
 Specification, section 9). `make` builds the base in `build/` and `make
 REVISION=final` the final in `build/final`, on the base's aligner.
 
-**Signed off.** Every level of both revisions gives SIGNOFF PASS in one
-whole run of `make signoff` and one of `make REVISION=final signoff` (runs
-52 to 56, run record "Runs 49 to 56"): the aligner, the slice and the top,
-then the final slice and the final top, each top's `levels` check reading
-the partitions' runs of the same round. The layouts are those of run 51.
-Its slice and top carry two repairs of the RTL: the slice's chain stages
-now clear their valid bits, requests and counts in reset, so a core reset
-of any width leaves nothing in the chain, and the AHB bridge counts its wait
-from the capture of the write data, so a fabric reset during a write's data
-phase cancels the write. A bench test for each (`short_core_reset`,
-`fabric_reset_data`) failed before the repair and passes after it in both
-revisions. The aligner did not change: its DEF after the eco stage is
+**Not signed off.** By the requirements, the design is signed off when one
+whole run of `make signoff` gives SIGNOFF PASS at every level and the
+project's own checks pass. The sign-off command passes at every level of
+both revisions, but the target check, one of the own checks, misses two
+items, both open in `signoff/pending`:
+
+- the aligner's routed utilization, 60.6 % against the 60 % target;
+- the final slice's routed utilization, 65.9 % against the 64 % ceiling.
+
+Every level gives SIGNOFF PASS: the aligner, the slice and the top in one
+whole run of `make signoff` (runs 52 to 54, run record "Runs 49 to 56"),
+and the final slice and the final top in one of `make REVISION=final
+signoff` (runs 58 and 59, run record "Runs 57 to 59"), each top's `levels`
+check reading the partitions' runs. The base's layouts are those of run 51,
+which run 57 rebuilt byte for byte at commit 52843af. The final revision's
+are those of run 57, whose slice is run 51's byte for byte and whose top's
+eco stage sized three of the partitions' clock pin buffers again on the
+extracted wires. The slice and the top carry two repairs of the RTL: the
+slice's chain stages clear their valid bits, requests and counts in reset,
+so a core reset of any width leaves nothing in the chain, and the AHB bridge
+counts its wait from the capture of the write data, so a fabric reset
+during a write's data phase cancels the write. A bench test for each
+(`short_core_reset`, `fabric_reset_data`) failed before the repair and
+passes after it in both revisions. The aligner's DEF after the eco stage is
 release 1.0's byte for byte. The final revision's slice routes inside the
 base's outline with all of its pins and its four SRAMs at the base's place,
 and its frozen check against the base passes.
 
 Of the own checks that `make signoff` runs afterwards, the floorplan and
 scan, scan shift, reset and flat timing checks pass in both revisions, the
-final's macro placement check passes, and the target check misses three
-items, all open in `signoff/pending`: the aligner's routed utilization
-(60.6 % against 60 %), the final slice's (65.9 % against 64 %), and in the
-final top the skew among the partitions' clock pins at SS (13.5 ps against
-the 10 ps share of the boundary budget; the flat check times the hops with
-+37.2 ps of setup across the boundaries). The floorplan check ran in those
-runs before its placed band was mended and failed the base slice's placed
-55.9 %; run again at commit 55eb1d7 on the same layouts, it passes at every
-level. A clean-clone `.ci/run` of commit d9e5b14 passed in 25 minutes and
-built the same DEFs after the eco stage, byte for byte, at every level of
-both revisions. The release 1.0 layouts had no ECO script or metal patch outside the
-flow's own stages, so none is kept aside.
+final's macro placement check passes, and the target check passes every
+item but the two above. The skew among the partitions' clock pins is 3.8 ps
+at SS and 3.5 ps at FF in the base top and 4.7 and 2.3 ps in the final top,
+against shares of 10 and 5 ps of the boundary budget. The floorplan check
+ran in runs 52 to 54 before its placed band was mended and failed the base
+slice's placed 55.9 %; run again at commit 55eb1d7 on the same layouts, it
+passes at every level. A clean-clone `.ci/run` of commit d9e5b14 passed in
+25 minutes and built, byte for byte, the DEFs after the eco stage that runs
+52 to 56 signed off. No layout of release 1.0 or later uses an ECO script
+or metal patch outside the flow's own stages, so none is kept aside.
 
 **Release 1.0 is declared at commit 0ea65bc** (run record "Runs 36 to 40:
 release 1.0") and is built from a checkout of that commit with `make
@@ -70,27 +80,29 @@ The bench gaps and mutant survivors listed below are open too.
 The figures below come from the runs named in the last column, which are
 recorded in `runs/`. Sign-off figures come from `signoff run` on each level
 (`build/signoff/LEVEL/report.json`, with the main figures kept in
-`runs/signoff.csv`, which `signoff run --record` wrote in runs 52 to 56).
+`runs/signoff.csv`, which `signoff run --record` wrote in runs 52 to 54, 58
+and 59).
 All timing rests on the SRAMs' typical-only views, which sign-off derates
 by 10 % each way, so it is an estimate in that respect.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +3.9 ps, top +66.3 ps; final slice +5.8 ps, final top +70.1 ps; flat: base +30.4 ps, final +4.7 ps | sign-off runs 52 to 56, flat timing check after them |
-| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +1.4 ps, top +5.6 ps; final slice +1.0 ps, final top +5.2 ps; flat at FF: base +5.6 ps (+18.5 ps across boundaries), final +6.1 ps (+16.9 ps) | sign-off runs 52 to 56, flat timing check after them |
-| Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +18.5 and +16.9 ps, ring_req_in +18.7 and +23.9 ps, ring_rsp_in +56.9 and +61.3 ps | layouts of run 51, flat timing check after runs 52 to 56 |
-| Fabric clock | 500 MHz | met in the top's func mode at sign-off | runs 54 and 56 |
-| Scan shift | 100 MHz | met in every level's shift mode at sign-off | runs 52 to 56 |
-| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 52 to 56 |
-| Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.3 %, final slice 65.9 % (open), aligner 60.6 % (open) | run 51, target check |
+| Core clock, setup at SS with 5 % OCV | 709.2 ps, slack >= 0 | sign-off: aligner +14.1 ps, slice +3.9 ps, top +66.3 ps; final slice +5.8 ps, final top +70.1 ps; flat: base +30.4 ps, final +4.7 ps | sign-off runs 52 to 54, 58 and 59, flat timing check after them |
+| Hold at SS and FF | slack >= 0 | sign-off, worst corner: aligner +5.4 ps, slice +1.4 ps, top +5.6 ps; final slice +1.0 ps, final top +5.2 ps; flat at FF: base +5.6 ps (+18.5 ps across boundaries), final +6.1 ps (+16.9 ps) | sign-off runs 52 to 54, 58 and 59, flat timing check after them |
+| Hops into the aligner (repaired by their senders) | hold >= 0 at FF | flat, base and final: spine_tx_in +18.5 and +16.9 ps, ring_req_in +18.7 and +23.9 ps, ring_rsp_in +56.9 and +58.1 ps | layouts of runs 51 and 57, flat timing check after runs 52 to 54 and 59 |
+| Fabric clock | 500 MHz | met in the top's func mode at sign-off | runs 54 and 59 |
+| Scan shift | 100 MHz | met in every level's shift mode at sign-off | runs 52 to 54, 58 and 59 |
+| Port budgets | 250, 320, 1,100 ps | in the SDCs; sign-off's sdc and clocks checks pass at every level | runs 52 to 54, 58 and 59 |
+| Utilization, routed | slice 64 % with the final (about 59 % base), aligner 60 % | base slice 59.3 %, final slice 65.9 % (open), aligner 60.6 % (open) | runs 51 and 57, target check |
+| Skew among the partitions' clock pins at the top | 10 ps at SS, 5 ps at FF (shares of the boundary budget) | base 3.8 / 3.5 ps, final 4.7 / 2.3 ps | runs 51 and 57, target check after runs 54 and 59 |
 | Channels between partitions | at most 12 um | 12.0 um | run 51, floorplan check |
-| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.21 %, slice 0.36 % in both revisions, top 1.05 %, final top 0.97 %, the tops with ideal feeds at the M9 pins, to be checked again with the package's bumps | runs 52 to 56, sign-off |
+| Static IR drop | 3 % per rail (2.5 % top, 0.5 % partitions) | aligner 0.21 %, slice 0.36 % in both revisions, top 1.05 %, final top 0.97 %, the tops with ideal feeds at the M9 pins, to be checked again with the package's bumps | runs 52 to 54, 58 and 59, sign-off |
 | Routing layers | partitions M1-M6, top M1-M7, power M8-M9 | as required | floorplan check, sign-off's routing check |
-| DRC and LVS | no class of error beyond a stock block's | pass at every level; the top's DRC ran on 248 of its 1,240 windows | runs 52 to 56, sign-off |
+| DRC and LVS | no class of error beyond a stock block's | pass at every level; the top's DRC ran on 248 of its 1,240 windows | runs 52 to 54, 58 and 59, sign-off |
 | Throughput, each direction | at least 400 Gb/s | rx 413.1, tx 408.8 Gb/s in both revisions | top bench, `+test=workload` |
 | Aligner latency, constant | at most 11 cycles | rx 6, tx 11, no spread, in both revisions | aligner bench, every run |
 | Encoder ready latency | fixed | 24 cycles | both benches |
-| Coverage | 90 % of lines and branches | aligner 99.5 / 99.4 %, slice 99.5 / 99.4 %, top 98.8 / 98.8 %; final slice 99.6 / 99.1 %, final top 99.0 / 98.7 % | runs 52 to 56, sign-off |
+| Coverage | 90 % of lines and branches | aligner 99.5 / 99.4 %, slice 99.5 / 99.4 %, top 98.8 / 98.8 %; final slice 99.6 / 99.1 %, final top 99.0 / 98.7 % | runs 52 to 54, 58 and 59, sign-off |
 
 ## Outlines
 
@@ -115,7 +127,7 @@ table below gives both. LANES is 4, which gives the slice count nearest its
 estimate (LANES = 2 gives 10,934 cells and LANES = 3 gives 11,397). No logic
 was added or removed to approach an estimate.
 
-| Level | Estimate | Synthesized, base | Synthesized, final | Routed, base (run 51) | Routed, final (run 51) |
+| Level | Estimate | Synthesized, base | Synthesized, final | Routed, base (run 51) | Routed, final (run 57) |
 |---|---|---|---|---|---|
 | courser_aligner | 55,000 | 33,230 | the base's | 38,554 | the base's |
 | courser_slice, each of four | 58,000 | 11,681 | 16,252 | 19,613 | 24,563 |
