@@ -103,17 +103,18 @@ An access in progress then runs to its end, and the first access after the
 pulse may get wait states before it is taken.
 
 An accepted access waits three fab_clk cycles before its request goes to the
-core. One taken on the edge that ends an access to a core register waits
-three or four: four at fab_clk periods of two core_clk periods, either one at
-periods between two and four core_clk periods as the phase of the two clocks
-falls, and three at four core_clk periods and more. A fabric reset that takes
-effect before its request goes cancels it, and it is not performed. This
-keeps a word captured while the reset asserts from reaching the core. An
-access whose request has gone to the core is performed exactly once with its
-own address and data, and its response is dropped if the bridge has been reset
+core, unless it is taken on the edge that ends an OKAY response to an access
+to a core register. Such an access waits three or four: four at fab_clk
+periods of two core_clk periods, either one at periods between two and four
+core_clk periods as the phase of the two clocks falls, and three at periods
+above four core_clk periods. A fabric reset that takes effect before its
+request goes cancels it, and it is not performed. This keeps a word
+captured while the reset asserts from reaching the core. An access whose
+request has gone to the core is performed exactly once with its own address
+and data, and its response is dropped if the bridge has been reset
 meanwhile. After a fabric reset the bridge starts no new core access until
-that access has ended. An access that arrives in that time is held with wait
-states and then performed.
+that access has ended. An access that arrives in that time is held with
+wait states and then performed.
 
 3. Data formats
 ===============
