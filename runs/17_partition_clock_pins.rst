@@ -136,6 +136,10 @@ The floorplan and scan, scan shift and reset checks passed at every level,
 and the make ended with exit status 2 for the two utilization items. The
 setup across the boundaries rose from +37.2 to +39.4 ps.
 
+A clean-clone `.ci/run` of commit 83f82e0 passed in 33 minutes, and its
+DEFs after the eco stage equal run 57's byte for byte at every level of
+both revisions (the final top's MD5 72a9f5fd).
+
 4. Open
 =======
 

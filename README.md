@@ -59,9 +59,9 @@ at SS and 3.5 ps at FF in the base top and 4.7 and 2.3 ps in the final top,
 against shares of 10 and 5 ps of the boundary budget. The floorplan check
 ran in runs 52 to 54 before its placed band was mended and failed the base
 slice's placed 55.9 %; run again at commit 55eb1d7 on the same layouts, it
-passes at every level. A clean-clone `.ci/run` of commit d9e5b14 passed in
-25 minutes and built, byte for byte, the DEFs after the eco stage that runs
-52 to 56 signed off. No layout of release 1.0 or later uses an ECO script
+passes at every level. A clean-clone `.ci/run` of commit 83f82e0 passed in
+33 minutes and built, byte for byte, the DEFs after the eco stage that runs
+52 to 54, 58 and 59 signed off. No layout of release 1.0 or later uses an ECO script
 or metal patch outside the flow's own stages, so none is kept aside.
 
 **Release 1.0 is declared at commit 0ea65bc** (run record "Runs 36 to 40:
